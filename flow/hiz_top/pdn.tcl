@@ -19,11 +19,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+
+# Each bump feeds some 10 mA, and the four level-1 macros draw 40 mA of it
+# within 80 um. Straps of 1.6 um every 12 um on M8 and M9 left 4.3% of drop,
+# most of it in the straps next to the bumps. At 1.9 um every 6 um (the
+# widest that keeps 1.1 um apart, where the deck wants 1 um beside straps
+# over 1 um wide and 2 um at most) a pad covers two or three straps of its
+# net. M7 every 5.4 um and M5 every 2.7 um carry the current down to the rows.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -45,10 +52,31 @@ add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.1
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 # Grid of the level-1 macros
+# Each macro draws 7 mW on its M4 rails. Over its 8.4 um width the top's
+# M5 gave it one or two straps of each net, and its drop rose 10 mV above
+# that of the rows around it. Its own grid puts four M5 straps 2 um in from
+# its edge, clear of the pin column, and M6 every 1.2 um up to the top's M7.
 define_pdn_grid -name level1 -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 2.0
+add_pdn_stripe -grid level1 -layer M5 -width 0.12 -spacing 0.48 -pitch 1.2 -offset 2.0 -number_of_straps 4 -nets {VDD VSS}
+add_pdn_stripe -grid level1 -layer M6 -width 0.288 -spacing 0.312 -pitch 1.2 -offset 0.6 -nets {VDD VSS}
 add_pdn_connect -grid level1 -layers {M4 M5}
+add_pdn_connect -grid level1 -layers {M5 M6}
+add_pdn_connect -grid level1 -layers {M6 M7} -cut_pitch 0.078
 
+# Keep the top's M8 and M9 out of the free corner east of u_slice1
+# The columns that join the slice grids run through it on M9, and their feeds on M8.
+set corner_north [[[ord::get_db_block] findInst [lindex $slices 1]] getBBox]
+set corner_south [[[ord::get_db_block] findInst [lindex $slices 2]] getBBox]
+set corner_keepouts {}
+foreach layer {M8 M9} {
+  lappend corner_keepouts [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+    [expr {[$corner_north xMax] - [ord::microns_to_dbu 1.0]}] [expr {[$corner_south yMax] - [ord::microns_to_dbu 9.0]}] \
+    [expr {[$corner_south xMin] - [ord::microns_to_dbu $edge]}] [expr {[$corner_north yMin] - [ord::microns_to_dbu 2.0]}]]
+}
 pdngen
+foreach keepout $corner_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # Join the slice grids
 # Every macro grid stands apart, so short M8 pieces bridge each channel
@@ -161,7 +189,8 @@ foreach net_name {VDD_SW VSS} {
     [corner_strap $net_name $m8 [$south_box xMin] [$south_box xMax] [$south_box yMin] \
       [expr {[$south_box yMax] + [ord::microns_to_dbu $edge]}] high]]
   if {$net_name eq "VSS"} {
-    lappend straps [corner_strap VSS $m8 0 [$north_box xMax] [$south_box yMax] [$north_box yMin] high]
+    lappend straps [corner_strap VSS $m8 0 [expr {[$north_box xMax] + [ord::microns_to_dbu $edge]}] [$south_box yMax] \
+      [$north_box yMin] high]
   }
   set column [list $column_x [lindex $straps 1 1] [expr {$column_x + $strap_width}] [lindex $straps 0 3]]
   add_box $net_name $m9 {*}$column

@@ -6,15 +6,33 @@ set_thread_count $::env(NUM_CORES)
 # Read the top with its tree at the slow and fast corners
 read_db $::env(ODB_FILE)
 define_corners slow fast
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+set slow_libs [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)]
+set fast_libs [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIB_FILES)]
+foreach lib $slow_libs {
   read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIB_FILES)] {
+foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
+
+# Time the functional mode and scan shift together
+# The flow once repaired hold in func_on alone, and shift then missed hold by 15 ps at the fast corner on
+# the scan inputs of u_slice3, whose ports are budgeted against another register in shift. Shift takes the
+# fast corner, where its hold binds; its 10 ns period leaves setup nothing to repair.
+set_mode func_on
+set_mode scan_shift
+define_scene func_on_slow -mode func_on -liberty $slow_libs
+define_scene func_on_fast -mode func_on -liberty $fast_libs
+define_scene scan_shift_fast -mode scan_shift -liberty $fast_libs
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+proc read_modes {} {
+  foreach mode {func_on scan_shift} {
+    read_sdc -mode $mode [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+read_modes
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
@@ -31,6 +49,12 @@ set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Read the modes again on the global routes
+# Each port budget is set against the register nearest the mean clock arrival, and that register is chosen
+# as the constraints are read. Read on the tree's ideal wires, it stood 14 ps later than the one that the
+# sign-off picks on the extracted layout.
+read_modes
 puts [format "route: global route, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
