@@ -14,6 +14,7 @@ comma := ,
 include tools/tools.mk
 -include flow/hiz_top/block.mk
 -include mk/own_checks.mk
+-include mk/macro_spacing.mk
 
 # Build folder
 # A clean clone has no build/ link to the cache, so it gets a plain folder.
@@ -227,12 +228,14 @@ ci-steps:
 
 # Sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each,
 # then the project's own checks; every step runs, and the target fails if any step failed
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_STEPS := signoff-slice signoff-top reset-x own-checks netlist-sims
+SIGNOFF_ARGS ?=
 signoff-slice: views-slice
-	signoff run signoff/hiz_slice.toml -j $(NUM_CORES)
+	signoff run signoff/hiz_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: finish-top
-	signoff run signoff/hiz_top.toml -j $(NUM_CORES)
+	signoff run signoff/hiz_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

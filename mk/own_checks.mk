@@ -24,8 +24,9 @@ SLVT_LIMIT_PCT = 28
 PARTITION_ENV = PARTITION=hiz_slice PARTITION_COUNT=4 UTILIZATION_TARGET_PCT=54 UTILIZATION_TOLERANCE_PCT=3 \
   CHANNEL_LIMIT_UM=12
 
-own-checks: check-slvt check-partitions check-clock-slew flat-timing
-test-own-checks: test-check-slvt test-check-partitions test-check-clock-slew test-flat-timing
+own-checks: check-slvt check-partitions check-clock-slew flat-timing check-macro-spacing
+test-own-checks: test-check-slvt test-check-partitions test-check-clock-slew test-flat-timing \
+  test-check-macro-spacing
 
 # Run a check and keep its log; a missing input fails it
 # $(1) log file, $(2) input files, $(3) command

@@ -5,37 +5,105 @@ sources.VDD = [
   ["M9", 27.080, 18.000],
   ["M9", 27.080, 24.000],
   ["M9", 27.080, 30.000],
+  ["M9", 21.080, 18.000],
+  ["M9", 21.080, 24.000],
+  ["M9", 21.080, 30.000],
+  ["M9", 15.080, 18.000],
+  ["M9", 15.080, 24.000],
+  ["M9", 15.080, 30.000],
   ["M9", 27.080, 114.000],
   ["M9", 27.080, 120.000],
   ["M9", 27.080, 126.000],
+  ["M9", 21.080, 114.000],
+  ["M9", 21.080, 120.000],
+  ["M9", 21.080, 126.000],
+  ["M9", 15.080, 114.000],
+  ["M9", 15.080, 120.000],
+  ["M9", 15.080, 126.000],
   ["M9", 27.080, 210.000],
   ["M9", 27.080, 216.000],
   ["M9", 27.080, 222.000],
+  ["M9", 21.080, 210.000],
+  ["M9", 21.080, 216.000],
+  ["M9", 21.080, 222.000],
+  ["M9", 15.080, 210.000],
+  ["M9", 15.080, 216.000],
+  ["M9", 15.080, 222.000],
   ["M9", 75.080, 66.000],
   ["M9", 75.080, 72.000],
   ["M9", 75.080, 78.000],
+  ["M9", 69.080, 66.000],
+  ["M9", 69.080, 72.000],
+  ["M9", 69.080, 78.000],
+  ["M9", 63.080, 66.000],
+  ["M9", 63.080, 72.000],
+  ["M9", 63.080, 78.000],
   ["M9", 75.080, 162.000],
   ["M9", 75.080, 168.000],
   ["M9", 75.080, 174.000],
+  ["M9", 69.080, 162.000],
+  ["M9", 69.080, 168.000],
+  ["M9", 69.080, 174.000],
+  ["M9", 63.080, 162.000],
+  ["M9", 63.080, 168.000],
+  ["M9", 63.080, 174.000],
   ["M9", 123.080, 18.000],
   ["M9", 123.080, 24.000],
   ["M9", 123.080, 30.000],
+  ["M9", 117.080, 18.000],
+  ["M9", 117.080, 24.000],
+  ["M9", 117.080, 30.000],
+  ["M9", 111.080, 18.000],
+  ["M9", 111.080, 24.000],
+  ["M9", 111.080, 30.000],
   ["M9", 123.080, 114.000],
   ["M9", 123.080, 120.000],
   ["M9", 123.080, 126.000],
+  ["M9", 117.080, 114.000],
+  ["M9", 117.080, 120.000],
+  ["M9", 117.080, 126.000],
+  ["M9", 111.080, 114.000],
+  ["M9", 111.080, 120.000],
+  ["M9", 111.080, 126.000],
   ["M9", 123.080, 210.000],
   ["M9", 123.080, 216.000],
   ["M9", 123.080, 222.000],
+  ["M9", 117.080, 210.000],
+  ["M9", 117.080, 216.000],
+  ["M9", 117.080, 222.000],
+  ["M9", 111.080, 210.000],
+  ["M9", 111.080, 216.000],
+  ["M9", 111.080, 222.000],
   ["M9", 171.080, 66.000],
   ["M9", 171.080, 72.000],
   ["M9", 171.080, 78.000],
+  ["M9", 165.080, 66.000],
+  ["M9", 165.080, 72.000],
+  ["M9", 165.080, 78.000],
+  ["M9", 159.080, 66.000],
+  ["M9", 159.080, 72.000],
+  ["M9", 159.080, 78.000],
   ["M9", 171.080, 162.000],
   ["M9", 171.080, 168.000],
   ["M9", 171.080, 174.000],
+  ["M9", 165.080, 162.000],
+  ["M9", 165.080, 168.000],
+  ["M9", 165.080, 174.000],
+  ["M9", 159.080, 162.000],
+  ["M9", 159.080, 168.000],
+  ["M9", 159.080, 174.000],
   ["M9", 219.080, 18.000],
   ["M9", 219.080, 24.000],
+  ["M9", 213.080, 18.000],
+  ["M9", 213.080, 24.000],
+  ["M9", 207.080, 18.000],
+  ["M9", 207.080, 24.000],
   ["M9", 315.080, 18.000],
-  ["M9", 315.080, 24.000]
+  ["M9", 315.080, 24.000],
+  ["M9", 309.080, 18.000],
+  ["M9", 309.080, 24.000],
+  ["M9", 303.080, 18.000],
+  ["M9", 303.080, 24.000]
 ]
 sources.VDD_SW = [
   ["M9", 31.040, 306.000],
@@ -94,39 +162,81 @@ sources.VDD_SW = [
   ["M9", 362.192, 174.000]
 ]
 sources.VSS = [
-  ["M9", 21.080, 66.000],
-  ["M9", 21.080, 72.000],
-  ["M9", 21.080, 78.000],
-  ["M9", 21.080, 162.000],
-  ["M9", 21.080, 168.000],
-  ["M9", 21.080, 174.000],
+  ["M9", 30.080, 66.000],
+  ["M9", 30.080, 72.000],
+  ["M9", 30.080, 78.000],
+  ["M9", 24.080, 66.000],
+  ["M9", 24.080, 72.000],
+  ["M9", 24.080, 78.000],
+  ["M9", 18.080, 66.000],
+  ["M9", 18.080, 72.000],
+  ["M9", 18.080, 78.000],
+  ["M9", 30.080, 162.000],
+  ["M9", 30.080, 168.000],
+  ["M9", 30.080, 174.000],
+  ["M9", 24.080, 162.000],
+  ["M9", 24.080, 168.000],
+  ["M9", 24.080, 174.000],
+  ["M9", 18.080, 162.000],
+  ["M9", 18.080, 168.000],
+  ["M9", 18.080, 174.000],
   ["M9", 25.040, 258.000],
   ["M9", 25.040, 264.000],
   ["M9", 25.040, 270.000],
   ["M9", 25.040, 354.000],
   ["M9", 25.040, 360.000],
   ["M9", 25.040, 366.000],
-  ["M9", 69.080, 18.000],
-  ["M9", 69.080, 24.000],
-  ["M9", 69.080, 30.000],
-  ["M9", 69.080, 114.000],
-  ["M9", 69.080, 120.000],
-  ["M9", 69.080, 126.000],
-  ["M9", 69.080, 210.000],
-  ["M9", 69.080, 216.000],
-  ["M9", 69.080, 222.000],
+  ["M9", 78.080, 18.000],
+  ["M9", 78.080, 24.000],
+  ["M9", 78.080, 30.000],
+  ["M9", 72.080, 18.000],
+  ["M9", 72.080, 24.000],
+  ["M9", 72.080, 30.000],
+  ["M9", 66.080, 18.000],
+  ["M9", 66.080, 24.000],
+  ["M9", 66.080, 30.000],
+  ["M9", 78.080, 114.000],
+  ["M9", 78.080, 120.000],
+  ["M9", 78.080, 126.000],
+  ["M9", 72.080, 114.000],
+  ["M9", 72.080, 120.000],
+  ["M9", 72.080, 126.000],
+  ["M9", 66.080, 114.000],
+  ["M9", 66.080, 120.000],
+  ["M9", 66.080, 126.000],
+  ["M9", 78.080, 210.000],
+  ["M9", 78.080, 216.000],
+  ["M9", 78.080, 222.000],
+  ["M9", 72.080, 210.000],
+  ["M9", 72.080, 216.000],
+  ["M9", 72.080, 222.000],
+  ["M9", 66.080, 210.000],
+  ["M9", 66.080, 216.000],
+  ["M9", 66.080, 222.000],
   ["M9", 73.040, 306.000],
   ["M9", 73.040, 312.000],
   ["M9", 73.040, 318.000],
   ["M9", 73.040, 402.000],
   ["M9", 73.040, 408.000],
   ["M9", 73.040, 414.000],
-  ["M9", 117.080, 66.000],
-  ["M9", 117.080, 72.000],
-  ["M9", 117.080, 78.000],
-  ["M9", 117.080, 162.000],
-  ["M9", 117.080, 168.000],
-  ["M9", 117.080, 174.000],
+  ["M9", 126.080, 66.000],
+  ["M9", 126.080, 72.000],
+  ["M9", 126.080, 78.000],
+  ["M9", 120.080, 66.000],
+  ["M9", 120.080, 72.000],
+  ["M9", 120.080, 78.000],
+  ["M9", 114.080, 66.000],
+  ["M9", 114.080, 72.000],
+  ["M9", 114.080, 78.000],
+  ["M9", 126.080, 162.000],
+  ["M9", 126.080, 168.000],
+  ["M9", 126.080, 174.000],
+  ["M9", 120.080, 162.000],
+  ["M9", 120.080, 168.000],
+  ["M9", 120.080, 174.000],
+  ["M9", 114.080, 162.000],
+  ["M9", 114.080, 168.000],
+  ["M9", 114.080, 174.000],
   ["M9", 123.392, 258.000],
   ["M9", 123.392, 264.000],
   ["M9", 123.392, 270.000],
@@ -139,15 +249,33 @@ sources.VSS = [
   ["M9", 111.392, 354.000],
   ["M9", 111.392, 360.000],
   ["M9", 111.392, 366.000],
-  ["M9", 165.080, 18.000],
-  ["M9", 165.080, 24.000],
-  ["M9", 165.080, 30.000],
-  ["M9", 165.080, 114.000],
-  ["M9", 165.080, 120.000],
-  ["M9", 165.080, 126.000],
-  ["M9", 165.080, 210.000],
-  ["M9", 165.080, 216.000],
-  ["M9", 165.080, 222.000],
+  ["M9", 174.080, 18.000],
+  ["M9", 174.080, 24.000],
+  ["M9", 174.080, 30.000],
+  ["M9", 168.080, 18.000],
+  ["M9", 168.080, 24.000],
+  ["M9", 168.080, 30.000],
+  ["M9", 162.080, 18.000],
+  ["M9", 162.080, 24.000],
+  ["M9", 162.080, 30.000],
+  ["M9", 174.080, 114.000],
+  ["M9", 174.080, 120.000],
+  ["M9", 174.080, 126.000],
+  ["M9", 168.080, 114.000],
+  ["M9", 168.080, 120.000],
+  ["M9", 168.080, 126.000],
+  ["M9", 162.080, 114.000],
+  ["M9", 162.080, 120.000],
+  ["M9", 162.080, 126.000],
+  ["M9", 174.080, 210.000],
+  ["M9", 174.080, 216.000],
+  ["M9", 174.080, 222.000],
+  ["M9", 168.080, 210.000],
+  ["M9", 168.080, 216.000],
+  ["M9", 168.080, 222.000],
+  ["M9", 162.080, 210.000],
+  ["M9", 162.080, 216.000],
+  ["M9", 162.080, 222.000],
   ["M9", 171.392, 306.000],
   ["M9", 171.392, 312.000],
   ["M9", 171.392, 318.000],
@@ -172,7 +300,12 @@ sources.VSS = [
   ["M9", 209.792, 162.000],
   ["M9", 209.792, 168.000],
   ["M9", 209.792, 174.000],
-  ["M9", 261.080, 18.000],
+  ["M9", 270.080, 18.000],
+  ["M9", 270.080, 24.000],
+  ["M9", 264.080, 18.000],
+  ["M9", 264.080, 24.000],
+  ["M9", 258.080, 18.000],
+  ["M9", 258.080, 24.000],
   ["M9", 269.792, 114.000],
   ["M9", 269.792, 120.000],
   ["M9", 269.792, 126.000],
@@ -191,7 +324,12 @@ sources.VSS = [
   ["M9", 308.192, 162.000],
   ["M9", 308.192, 168.000],
   ["M9", 308.192, 174.000],
-  ["M9", 357.080, 18.000],
+  ["M9", 366.080, 18.000],
+  ["M9", 366.080, 24.000],
+  ["M9", 360.080, 18.000],
+  ["M9", 360.080, 24.000],
+  ["M9", 354.080, 18.000],
+  ["M9", 354.080, 24.000],
   ["M9", 368.192, 114.000],
   ["M9", 368.192, 120.000],
   ["M9", 368.192, 126.000],
