@@ -109,57 +109,129 @@ sources.VDD_SW = [
   ["M9", 31.040, 306.000],
   ["M9", 31.040, 312.000],
   ["M9", 31.040, 318.000],
+  ["M9", 25.040, 306.000],
+  ["M9", 25.040, 312.000],
+  ["M9", 25.040, 318.000],
   ["M9", 19.040, 306.000],
   ["M9", 19.040, 312.000],
   ["M9", 19.040, 318.000],
   ["M9", 31.040, 402.000],
   ["M9", 31.040, 408.000],
   ["M9", 31.040, 414.000],
+  ["M9", 25.040, 402.000],
+  ["M9", 25.040, 408.000],
+  ["M9", 25.040, 414.000],
   ["M9", 19.040, 402.000],
   ["M9", 19.040, 408.000],
   ["M9", 19.040, 414.000],
   ["M9", 79.040, 258.000],
   ["M9", 79.040, 264.000],
   ["M9", 79.040, 270.000],
+  ["M9", 73.040, 258.000],
+  ["M9", 73.040, 264.000],
+  ["M9", 73.040, 270.000],
   ["M9", 67.040, 258.000],
   ["M9", 67.040, 264.000],
   ["M9", 67.040, 270.000],
   ["M9", 79.040, 354.000],
   ["M9", 79.040, 360.000],
   ["M9", 79.040, 366.000],
+  ["M9", 73.040, 354.000],
+  ["M9", 73.040, 360.000],
+  ["M9", 73.040, 366.000],
   ["M9", 67.040, 354.000],
   ["M9", 67.040, 360.000],
   ["M9", 67.040, 366.000],
+  ["M9", 123.392, 306.000],
+  ["M9", 123.392, 312.000],
+  ["M9", 123.392, 318.000],
   ["M9", 117.392, 306.000],
   ["M9", 117.392, 312.000],
   ["M9", 117.392, 318.000],
+  ["M9", 111.392, 306.000],
+  ["M9", 111.392, 312.000],
+  ["M9", 111.392, 318.000],
+  ["M9", 123.392, 402.000],
+  ["M9", 123.392, 408.000],
+  ["M9", 123.392, 414.000],
   ["M9", 117.392, 402.000],
   ["M9", 117.392, 408.000],
   ["M9", 117.392, 414.000],
+  ["M9", 111.392, 402.000],
+  ["M9", 111.392, 408.000],
+  ["M9", 111.392, 414.000],
+  ["M9", 171.392, 258.000],
+  ["M9", 171.392, 264.000],
+  ["M9", 171.392, 270.000],
   ["M9", 165.392, 258.000],
   ["M9", 165.392, 264.000],
   ["M9", 165.392, 270.000],
+  ["M9", 159.392, 258.000],
+  ["M9", 159.392, 264.000],
+  ["M9", 159.392, 270.000],
+  ["M9", 171.392, 354.000],
+  ["M9", 171.392, 360.000],
+  ["M9", 171.392, 366.000],
   ["M9", 165.392, 354.000],
   ["M9", 165.392, 360.000],
   ["M9", 165.392, 366.000],
+  ["M9", 159.392, 354.000],
+  ["M9", 159.392, 360.000],
+  ["M9", 159.392, 366.000],
+  ["M9", 221.792, 114.000],
+  ["M9", 221.792, 120.000],
+  ["M9", 221.792, 126.000],
   ["M9", 215.792, 114.000],
   ["M9", 215.792, 120.000],
   ["M9", 215.792, 126.000],
+  ["M9", 209.792, 114.000],
+  ["M9", 209.792, 120.000],
+  ["M9", 209.792, 126.000],
+  ["M9", 269.792, 66.000],
+  ["M9", 269.792, 72.000],
+  ["M9", 269.792, 78.000],
   ["M9", 263.792, 66.000],
   ["M9", 263.792, 72.000],
   ["M9", 263.792, 78.000],
+  ["M9", 257.792, 66.000],
+  ["M9", 257.792, 72.000],
+  ["M9", 257.792, 78.000],
+  ["M9", 269.792, 162.000],
+  ["M9", 269.792, 168.000],
+  ["M9", 269.792, 174.000],
   ["M9", 263.792, 162.000],
   ["M9", 263.792, 168.000],
   ["M9", 263.792, 174.000],
+  ["M9", 257.792, 162.000],
+  ["M9", 257.792, 168.000],
+  ["M9", 257.792, 174.000],
+  ["M9", 320.192, 114.000],
+  ["M9", 320.192, 120.000],
+  ["M9", 320.192, 126.000],
   ["M9", 314.192, 114.000],
   ["M9", 314.192, 120.000],
   ["M9", 314.192, 126.000],
+  ["M9", 308.192, 114.000],
+  ["M9", 308.192, 120.000],
+  ["M9", 308.192, 126.000],
+  ["M9", 368.192, 66.000],
+  ["M9", 368.192, 72.000],
+  ["M9", 368.192, 78.000],
   ["M9", 362.192, 66.000],
   ["M9", 362.192, 72.000],
   ["M9", 362.192, 78.000],
+  ["M9", 356.192, 66.000],
+  ["M9", 356.192, 72.000],
+  ["M9", 356.192, 78.000],
+  ["M9", 368.192, 162.000],
+  ["M9", 368.192, 168.000],
+  ["M9", 368.192, 174.000],
   ["M9", 362.192, 162.000],
   ["M9", 362.192, 168.000],
-  ["M9", 362.192, 174.000]
+  ["M9", 362.192, 174.000],
+  ["M9", 356.192, 162.000],
+  ["M9", 356.192, 168.000],
+  ["M9", 356.192, 174.000]
 ]
 sources.VSS = [
   ["M9", 30.080, 66.000],
@@ -180,12 +252,24 @@ sources.VSS = [
   ["M9", 18.080, 162.000],
   ["M9", 18.080, 168.000],
   ["M9", 18.080, 174.000],
-  ["M9", 25.040, 258.000],
-  ["M9", 25.040, 264.000],
-  ["M9", 25.040, 270.000],
-  ["M9", 25.040, 354.000],
-  ["M9", 25.040, 360.000],
-  ["M9", 25.040, 366.000],
+  ["M9", 28.040, 258.000],
+  ["M9", 28.040, 264.000],
+  ["M9", 28.040, 270.000],
+  ["M9", 22.040, 258.000],
+  ["M9", 22.040, 264.000],
+  ["M9", 22.040, 270.000],
+  ["M9", 16.040, 258.000],
+  ["M9", 16.040, 264.000],
+  ["M9", 16.040, 270.000],
+  ["M9", 28.040, 354.000],
+  ["M9", 28.040, 360.000],
+  ["M9", 28.040, 366.000],
+  ["M9", 22.040, 354.000],
+  ["M9", 22.040, 360.000],
+  ["M9", 22.040, 366.000],
+  ["M9", 16.040, 354.000],
+  ["M9", 16.040, 360.000],
+  ["M9", 16.040, 366.000],
   ["M9", 78.080, 18.000],
   ["M9", 78.080, 24.000],
   ["M9", 78.080, 30.000],
@@ -213,12 +297,24 @@ sources.VSS = [
   ["M9", 66.080, 210.000],
   ["M9", 66.080, 216.000],
   ["M9", 66.080, 222.000],
-  ["M9", 73.040, 306.000],
-  ["M9", 73.040, 312.000],
-  ["M9", 73.040, 318.000],
-  ["M9", 73.040, 402.000],
-  ["M9", 73.040, 408.000],
-  ["M9", 73.040, 414.000],
+  ["M9", 76.040, 306.000],
+  ["M9", 76.040, 312.000],
+  ["M9", 76.040, 318.000],
+  ["M9", 70.040, 306.000],
+  ["M9", 70.040, 312.000],
+  ["M9", 70.040, 318.000],
+  ["M9", 64.040, 306.000],
+  ["M9", 64.040, 312.000],
+  ["M9", 64.040, 318.000],
+  ["M9", 76.040, 402.000],
+  ["M9", 76.040, 408.000],
+  ["M9", 76.040, 414.000],
+  ["M9", 70.040, 402.000],
+  ["M9", 70.040, 408.000],
+  ["M9", 70.040, 414.000],
+  ["M9", 64.040, 402.000],
+  ["M9", 64.040, 408.000],
+  ["M9", 64.040, 414.000],
   ["M9", 126.080, 66.000],
   ["M9", 126.080, 72.000],
   ["M9", 126.080, 78.000],
@@ -237,18 +333,24 @@ sources.VSS = [
   ["M9", 114.080, 162.000],
   ["M9", 114.080, 168.000],
   ["M9", 114.080, 174.000],
-  ["M9", 123.392, 258.000],
-  ["M9", 123.392, 264.000],
-  ["M9", 123.392, 270.000],
-  ["M9", 111.392, 258.000],
-  ["M9", 111.392, 264.000],
-  ["M9", 111.392, 270.000],
-  ["M9", 123.392, 354.000],
-  ["M9", 123.392, 360.000],
-  ["M9", 123.392, 366.000],
-  ["M9", 111.392, 354.000],
-  ["M9", 111.392, 360.000],
-  ["M9", 111.392, 366.000],
+  ["M9", 126.392, 258.000],
+  ["M9", 126.392, 264.000],
+  ["M9", 126.392, 270.000],
+  ["M9", 120.392, 258.000],
+  ["M9", 120.392, 264.000],
+  ["M9", 120.392, 270.000],
+  ["M9", 114.392, 258.000],
+  ["M9", 114.392, 264.000],
+  ["M9", 114.392, 270.000],
+  ["M9", 126.392, 354.000],
+  ["M9", 126.392, 360.000],
+  ["M9", 126.392, 366.000],
+  ["M9", 120.392, 354.000],
+  ["M9", 120.392, 360.000],
+  ["M9", 120.392, 366.000],
+  ["M9", 114.392, 354.000],
+  ["M9", 114.392, 360.000],
+  ["M9", 114.392, 366.000],
   ["M9", 174.080, 18.000],
   ["M9", 174.080, 24.000],
   ["M9", 174.080, 30.000],
@@ -276,64 +378,88 @@ sources.VSS = [
   ["M9", 162.080, 210.000],
   ["M9", 162.080, 216.000],
   ["M9", 162.080, 222.000],
-  ["M9", 171.392, 306.000],
-  ["M9", 171.392, 312.000],
-  ["M9", 171.392, 318.000],
-  ["M9", 159.392, 306.000],
-  ["M9", 159.392, 312.000],
-  ["M9", 159.392, 318.000],
-  ["M9", 171.392, 402.000],
-  ["M9", 171.392, 408.000],
-  ["M9", 171.392, 414.000],
-  ["M9", 159.392, 402.000],
-  ["M9", 159.392, 408.000],
-  ["M9", 159.392, 414.000],
-  ["M9", 221.792, 66.000],
-  ["M9", 221.792, 72.000],
-  ["M9", 221.792, 78.000],
-  ["M9", 209.792, 66.000],
-  ["M9", 209.792, 72.000],
-  ["M9", 209.792, 78.000],
-  ["M9", 221.792, 162.000],
-  ["M9", 221.792, 168.000],
-  ["M9", 221.792, 174.000],
-  ["M9", 209.792, 162.000],
-  ["M9", 209.792, 168.000],
-  ["M9", 209.792, 174.000],
+  ["M9", 174.392, 306.000],
+  ["M9", 174.392, 312.000],
+  ["M9", 174.392, 318.000],
+  ["M9", 168.392, 306.000],
+  ["M9", 168.392, 312.000],
+  ["M9", 168.392, 318.000],
+  ["M9", 162.392, 306.000],
+  ["M9", 162.392, 312.000],
+  ["M9", 162.392, 318.000],
+  ["M9", 174.392, 402.000],
+  ["M9", 174.392, 408.000],
+  ["M9", 174.392, 414.000],
+  ["M9", 168.392, 402.000],
+  ["M9", 168.392, 408.000],
+  ["M9", 168.392, 414.000],
+  ["M9", 162.392, 402.000],
+  ["M9", 162.392, 408.000],
+  ["M9", 162.392, 414.000],
+  ["M9", 224.792, 66.000],
+  ["M9", 224.792, 72.000],
+  ["M9", 224.792, 78.000],
+  ["M9", 218.792, 66.000],
+  ["M9", 218.792, 72.000],
+  ["M9", 218.792, 78.000],
+  ["M9", 212.792, 66.000],
+  ["M9", 212.792, 72.000],
+  ["M9", 212.792, 78.000],
+  ["M9", 224.792, 162.000],
+  ["M9", 224.792, 168.000],
+  ["M9", 224.792, 174.000],
+  ["M9", 218.792, 162.000],
+  ["M9", 218.792, 168.000],
+  ["M9", 218.792, 174.000],
+  ["M9", 212.792, 162.000],
+  ["M9", 212.792, 168.000],
+  ["M9", 212.792, 174.000],
   ["M9", 270.080, 18.000],
   ["M9", 270.080, 24.000],
   ["M9", 264.080, 18.000],
   ["M9", 264.080, 24.000],
   ["M9", 258.080, 18.000],
   ["M9", 258.080, 24.000],
-  ["M9", 269.792, 114.000],
-  ["M9", 269.792, 120.000],
-  ["M9", 269.792, 126.000],
-  ["M9", 257.792, 114.000],
-  ["M9", 257.792, 120.000],
-  ["M9", 257.792, 126.000],
-  ["M9", 320.192, 66.000],
-  ["M9", 320.192, 72.000],
-  ["M9", 320.192, 78.000],
-  ["M9", 308.192, 66.000],
-  ["M9", 308.192, 72.000],
-  ["M9", 308.192, 78.000],
-  ["M9", 320.192, 162.000],
-  ["M9", 320.192, 168.000],
-  ["M9", 320.192, 174.000],
-  ["M9", 308.192, 162.000],
-  ["M9", 308.192, 168.000],
-  ["M9", 308.192, 174.000],
+  ["M9", 272.792, 114.000],
+  ["M9", 272.792, 120.000],
+  ["M9", 272.792, 126.000],
+  ["M9", 266.792, 114.000],
+  ["M9", 266.792, 120.000],
+  ["M9", 266.792, 126.000],
+  ["M9", 260.792, 114.000],
+  ["M9", 260.792, 120.000],
+  ["M9", 260.792, 126.000],
+  ["M9", 317.192, 66.000],
+  ["M9", 317.192, 72.000],
+  ["M9", 317.192, 78.000],
+  ["M9", 311.192, 66.000],
+  ["M9", 311.192, 72.000],
+  ["M9", 311.192, 78.000],
+  ["M9", 305.192, 66.000],
+  ["M9", 305.192, 72.000],
+  ["M9", 305.192, 78.000],
+  ["M9", 317.192, 162.000],
+  ["M9", 317.192, 168.000],
+  ["M9", 317.192, 174.000],
+  ["M9", 311.192, 162.000],
+  ["M9", 311.192, 168.000],
+  ["M9", 311.192, 174.000],
+  ["M9", 305.192, 162.000],
+  ["M9", 305.192, 168.000],
+  ["M9", 305.192, 174.000],
   ["M9", 366.080, 18.000],
   ["M9", 366.080, 24.000],
   ["M9", 360.080, 18.000],
   ["M9", 360.080, 24.000],
   ["M9", 354.080, 18.000],
   ["M9", 354.080, 24.000],
-  ["M9", 368.192, 114.000],
-  ["M9", 368.192, 120.000],
-  ["M9", 368.192, 126.000],
-  ["M9", 356.192, 114.000],
-  ["M9", 356.192, 120.000],
-  ["M9", 356.192, 126.000]
+  ["M9", 365.192, 114.000],
+  ["M9", 365.192, 120.000],
+  ["M9", 365.192, 126.000],
+  ["M9", 359.192, 114.000],
+  ["M9", 359.192, 120.000],
+  ["M9", 359.192, 126.000],
+  ["M9", 353.192, 114.000],
+  ["M9", 353.192, 120.000],
+  ["M9", 353.192, 126.000]
 ]

@@ -41,12 +41,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Grid over the slices
 # It carries the switched rail from M9 down to the slices' M6 pins. Its
 # halo takes the channels and the margins at the die edge, where the top has
-# no rows, and stops at the strip under the slice pins.
+# no rows, and stops at the strip under the slice pins. Each slice draws
+# 71 mA through 18 M6 rails of each net, and the top's M7 carries no signal
+# over it, so M7 stands every 1.8 um there.
 define_pdn_grid -name slices -macro -cells hiz_slice -voltage_domains CORE \
   -halo [list $edge 0 $edge $edge]
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 2.156 -pitch 10.8 -offset 1.0 -nets {VDD_SW VSS}
-add_pdn_stripe -grid slices -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0 -nets {VDD_SW VSS}
-add_pdn_stripe -grid slices -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset 1.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid slices -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid slices -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0 -nets {VDD_SW VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.1
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
@@ -164,14 +166,16 @@ puts "pdn: $bridges channel bridges on M8"
 
 # Pick the straps that face the free corner
 # Of u_slice1 the lowest M8 strap of each net, of u_slice2 the highest,
-# and of the top the highest VSS strap below u_slice1.
+# and of the top the highest VSS strap below u_slice1. A strap may run up
+# to 1 um past its slice, to the last via of the M7 straps.
 set north_box [[$block findInst [lindex $slices 1]] getBBox]
 set south_box [[$block findInst [lindex $slices 2]] getBBox]
 proc corner_strap {net_name layer x_min x_max y_min y_max pick} {
   set found {}
+  set reach [ord::microns_to_dbu 1.0]
   foreach box [layer_boxes $net_name $layer] {
     lassign $box x1 y1 x2 y2
-    if {$x1 >= $x_min && $x2 <= $x_max && $y1 >= $y_min && $y2 <= $y_max} {
+    if {$x1 >= $x_min - $reach && $x2 <= $x_max + $reach && $y1 >= $y_min && $y2 <= $y_max} {
       if {$found eq {} || ($pick eq "low" && $y1 < [lindex $found 1]) || ($pick eq "high" && $y1 > [lindex $found 1])} {
         set found $box
       }

@@ -70,6 +70,11 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # corner once the wires are extracted, so the nets are repaired once more with a margin.
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Take back setup from the hold repair
+# The query inputs are clocked into registers that the tree reaches 40 ps after the mean at the fast corner
+# and 46 ps before it at the slow one, so hold padding on them can cost setup.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement
