@@ -25,10 +25,10 @@ Hand-off views
      - after routing and scan stitching
    * - SPEF of both levels
      - ``make signoff``
-     - one file per corner
+     - one file per corner for the slice, one file for the top
    * - LEF and Liberty of ``hiz_top``
-     - ``make views``
-     - one Liberty file per corner
+     - not built yet
+     - open
    * - SDC by mode
      - ``constraints/``
      - ``func_on``, ``func_off``, ``scan_shift``
