@@ -24,11 +24,11 @@ Hand-off views
      - ``make signoff``
      - after routing and scan stitching
    * - SPEF of both levels
-     - ``make signoff``
-     - one file per corner for the slice, one file for the top
+     - ``make views-slice``, ``make views-top``
+     - one file per corner
    * - LEF and Liberty of ``hiz_top``
-     - not built yet
-     - open
+     - ``make views-top``
+     - one Liberty file per corner, each written in a session of its own
    * - SDC by mode
      - ``constraints/``
      - ``func_on``, ``func_off``, ``scan_shift``

@@ -2,7 +2,7 @@
 
 .PHONY: views-slice-early synth-top floorplan-top place-top early-top check-floorplan-top \
   cts-top route-top finish-top \
-  test-check-floorplan-top picture-top
+  test-check-floorplan-top picture-top picture-top-final views-top
 
 TOP = $(BUILD)/hiz_top
 TOP_RTL = $(sort $(wildcard rtl/top/*.sv rtl/lib/*.sv))
@@ -15,7 +15,7 @@ TOP_FLOW = $(wildcard flow/lib/*.tcl) flow/hiz_top/setup.tcl
 # slow timing view cut from the slice floorplan. SLICE_VIEWS=final reads the
 # routed slice's abstract and its view of each corner instead, which the
 # stages from the clock tree on and the sign-off take unless told otherwise.
-ifneq ($(filter cts-top route-top finish-top signoff-top signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter cts-top route-top finish-top views-top signoff-top signoff picture-top-final,$(MAKECMDGOALS)),)
 SLICE_VIEWS ?= final
 endif
 SLICE_VIEWS ?= early
@@ -86,6 +86,22 @@ picture-top: place-top
 	mkdir -p doc/images
 	env $(TOP_ENV) PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(CURDIR)/doc/images/hiz_top_placed.png \
 	  PICTURE_WIDTH=640 $(VIEWER) -gui flow/hiz_top/picture.tcl
+
+# Views of the top for the chip, each corner in a session of its own
+TOP_VIEW_LIBS_slow = $(LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz_slice/views/hiz_slice_slow.lib
+TOP_VIEW_LIBS_typical = $(TYPICAL_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz_slice/views/hiz_slice_typical.lib
+TOP_VIEW_LIBS_fast = $(FAST_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz_slice/views/hiz_slice_fast.lib
+views-top: finish-top
+	$(call stage,$(TOP)/views.stamp,$(TOP)/final.odb $(TOP_SDC_FILES) flow/hiz_top/views.tcl \
+	  $(BUILD)/hiz_slice/views/hiz_slice_typical.lib, \
+	  $(foreach corner,slow typical fast,env $(TOP_ENV) ODB_FILE=$(TOP)/final.odb CORNER=$(corner) \
+	    CORNER_LIB_FILES="$(TOP_VIEW_LIBS_$(corner))" VIEWS_SDC=constraints/hiz_top/views.sdc \
+	    $(PNR_RUN) flow/hiz_top/views.tcl > $(TOP)/views_$(corner).log 2>&1 &&) true)
+
+picture-top-final: finish-top
+	mkdir -p doc/images
+	env $(TOP_ENV) PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/hiz_top_final.png \
+	  PICTURE_LAYERS="M8 M9" PICTURE_WIDTH=640 $(VIEWER) -gui flow/hiz_top/picture.tcl
 
 CLEAN_DIRS += $(TOP)
 
