@@ -227,7 +227,7 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 # Sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each,
-# then the project's own checks; every step runs, and the target fails if any step failed
+# then the project's own checks; every step and every check within a step runs, and the target fails if any failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_STEPS := signoff-slice signoff-top reset-x own-checks netlist-sims
 SIGNOFF_ARGS ?=
@@ -240,7 +240,7 @@ signoff-top: finish-top
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: step $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 

@@ -37,3 +37,5 @@ hiz_slice_signoff_full_3,b9d6f60,sign-off (whole),43.8,0.0,7.1,0,0,2938.9,19308
 hiz_top_signoff_full_1,b9d6f60,sign-off (whole),10.4,0.0,10.9,0,9,,43440
 hiz_top_grid_2,505e0be,sign-off grid and wiring,30.0,0.0,11.4,0,0,,
 hiz_top_grid_3,a4d073d,"sign-off grid, drop, slack, routing, LVS, electrical, macros",60.9,0.0,5.9,0,0,,
+signoff_release_1,e526ed2,make signoff from a clean checkout (top),60.9,0.0,5.9,0,0,5678.8,38751
+signoff_release_2,4db50ba,make signoff from a clean checkout (top),16.7,0.0,10.3,0,0,5828.2,41261

@@ -8,49 +8,56 @@ at the slow corner (SS, 0.63 V, 100 C) as a top level `hiz_top` with four
 hardened slice partitions `hiz_slice` on a switched supply, 32 leaf banks
 (`fakeram_256x64`) and four level-1 macros (`fakeregfile_128x64`).
 
-<img src="doc/images/hiz_top_placed.png" alt="Placed top level" width="320">
+<img src="doc/images/hiz_top_final.png" alt="Final top level, upper grid" width="320">
 
-The placed top level: the L outline with its notch, the four slices, and
-the level-1 macros near the south pins (`make picture-top`).
+The final top level (`make picture-top-final`): the L outline with its
+notch, the four slices, the M9 straps (green) and the M8 bridges between the
+slices (purple). The placed top with its level-1 macros near the south pins
+is in `doc/images/hiz_top_placed.png` (`make picture-top`).
 
-**Status: not signed off.** The slice passes every check of the sign-off
-command but the record of its figures, whose row has since been dropped. The
-top is routed with its GDS; its function, logic and timing checks pass, and
-its static drop on VDD and VSS does not. RTL freeze: the RTL (`rtl/`,
-`macros/`) is frozen at commit b9fcdfa.
+**Status: not signed off.** One `make signoff` from a clean checkout of
+commit 4db50ba (run `signoff_release_2`) rebuilt both levels to GDS and ran
+every step. The slice ends SIGNOFF PASS. The top ends SIGNOFF OPEN: every
+check passes except DRC, which stands open on a `tool:` row (the sign-off
+flags spacing between the kit macros' own pins and rails; see below). Of the
+project's own checks, flat timing misses hold by 3.1 ps at the fast corner.
+RTL freeze: the RTL (`rtl/`, `macros/`) is frozen at commit b9fcdfa.
 
 ## Targets and results
 
 Each figure names the run behind it; `runs/runs.csv` is the run table and
-`runs/*.rst` holds a record of each run. Every timing, power and drop figure
-rests on the typical-only models of the two memory macros (with a 10%
-derate) and on the specification's estimates of their power, so it is an
-estimate.
+`runs/*.rst` holds a record of each run. Every figure below comes from run
+`signoff_release_2` on commit 4db50ba unless it names another. Every
+timing, power and drop figure rests on the typical-only models of the two
+memory macros (with a 10% derate) and on the specification's estimates of
+their power, so it is an estimate.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Throughput, row-major stream | 2,000 tiles per 1,000 cycles | 2,000 | `hiz_top_signoff_full_1`, b9d6f60 |
-| Throughput, 2x2 order | 2,000 tiles per 1,000 cycles | 2,000 | `hiz_top_signoff_full_1`, b9d6f60 |
-| Accept-to-visible latency, no contention | 12 cycles | 12 | `hiz_top_signoff_full_1`, b9d6f60 |
-| Latency under contention | 24 cycles (the specification's window) | 14 | `hiz_top_signoff_full_1`, b9d6f60 |
-| Mutants caught, top / slice | 85% of 30 and 70% of 20 | 90% and 100% / 93% and 85% | `hiz_top_signoff_full_1`, `hiz_slice_signoff_full_3`, b9d6f60 |
-| Coverage of lines and branches | 90% | 100% at both levels | same runs |
-| Slice setup / hold slack, sign-off | 0 or more | +43.8 ps / +7.1 ps | `hiz_slice_signoff_full_3`, b9d6f60 |
-| Top setup / hold slack, sign-off | 0 or more | +10.4 ps / +10.9 ps; latest layout: hold -15.3 ps in `scan_shift`, fast | `hiz_top_signoff_full_1`, b9d6f60; `hiz_top_grid_2` |
-| Flat setup / hold slack across the levels | 0 or more | +22.5 ps / +10.4 ps | `own_checks_1` |
-| Clock slew at registers, typical | 60 ps | slice 39.3 ps, top 37.1 ps | the two whole runs |
-| Clock-path slew, every pin, every corner | 80 ps on `core_clk` | 74.6 ps at the top, slow | `own_checks_1` with the limit of 34d602d |
-| Router markers | 0 | slice 0, top 0 | `hiz_slice_signoff_full_3`; `hiz_top_grid_2` |
-| Static drop on VDD_SW, slice | 0.8% | 0.29% | `hiz_slice_signoff_full_3`, b9d6f60 |
-| Static drop at the top, VDD / VSS / VDD_SW | 1.6% each | 4.25% / 4.46% / within | `hiz_top_grid_2` |
-| Power at the workload | none | slice 50.0 mW, top 64.3 mW | the two whole runs |
-| SLVT share | at most 28% of cells | slice 1.68%, top 2.13% | `own_checks_1` |
-| Slice utilization | 54% | 55.4% | `hiz_slice_signoff_full_3`, b9d6f60 |
-| Channels between slices | at most 12 um | 10.008 um and 10.056 um | `own_checks_1` |
-| Slice size at first synthesis | about 23,000 cells | 17,354 cells, 4,003 registers | `hiz_slice_synth_1`, 5d93502 |
-| Top size at first synthesis | about 15,000 cells | 32,752 cells (26,772 now) | `hiz_top_synth_1`, 7bcef66 |
-| Scan chains | about 1,000 flops at most | 34 chains of 667 to 696 flops, all shift | `netlist_sims_1` |
-| Power-down with VDD_SW unknown | no top output or always-on flop unknown | none unknown, refilled leaf matches the model | `netlist_sims_1` |
+| Target | Specification | Measured |
+|---|---|---|
+| Throughput, row-major stream | 2,000 tiles per 1,000 cycles | 2,000 |
+| Throughput, 2x2 order | 2,000 tiles per 1,000 cycles | 2,000 |
+| Accept-to-visible latency, no contention | 12 cycles | 12 |
+| Latency under contention | 24 cycles (the specification's window) | 14 |
+| Mutants caught, top / slice | 85% of 30 and 70% of 20 | 90% and 100% / 93% and 85% |
+| Coverage of lines and branches | 90% | 100% at both levels |
+| Slice setup / hold slack, sign-off | 0 or more | +43.8 ps / +7.1 ps |
+| Top setup / hold slack, sign-off, every mode | 0 or more | +16.7 ps / +10.3 ps |
+| Flat setup / hold slack across the levels | 0 or more | +24.2 ps / -3.1 ps (fast corner, `scan_in[7]` to a top scan input) |
+| Clock slew at registers, typical | 60 ps | slice 39.3 ps, top 36.7 ps |
+| Clock-path slew, every pin, every corner | 80 ps on `core_clk`, 200 ps on `scan_clk` | slice 70.2 ps, top 70.0 ps (`core_clk`) and 80.5 ps (`scan_clk`), slow |
+| Router markers | 0 | slice 0, top 0 |
+| Static drop, slice, VDD_SW / VSS | 0.8% | 0.29% / 0.27% |
+| Static drop, top, VDD / VDD_SW / VSS | 1.6% | 1.23% / 1.22% / 1.50% |
+| DRC, kit deck | no marker | slice none; top 656 M4.S.2 markers, each at a macro's own pin and rail (tool item) |
+| Design-made M4.S.2 markers at the macros | none | none at either level (`make check-macro-spacing`, run `signoff_release_2` on 4db50ba, completed separately) |
+| Power at the workload | none | slice 50.0 mW, top 263.4 mW with the four slices |
+| SLVT share | at most 28% of cells | slice 1.83%, top 3.67% |
+| Slice utilization | 54% | 55.4% |
+| Channels between slices | at most 12 um | 10.008 um and 10.056 um |
+| Slice size at first synthesis | about 23,000 cells | 17,354 cells, 4,003 registers (`hiz_slice_synth_1`, 5d93502) |
+| Top size at first synthesis | about 15,000 cells | 32,752 cells, 26,772 now (`hiz_top_synth_1`, 7bcef66) |
+| Scan chains | about 1,000 flops at most | 34 chains of 667 to 696 flops, all shift |
+| Power-down with VDD_SW unknown | no top output or always-on flop unknown | none unknown, refilled leaf matches the model |
 
 ## What is closed and what is open
 
@@ -62,21 +69,35 @@ Closed:
 - the RTL of both levels (frozen), the testbench with its reference model,
   twelve runs passing on the RTL and on the netlists, mutants and coverage;
 - constraints for `func_on`, `func_off` and `scan_shift` at both levels;
-- both levels to GDS, the slice's views for the top, and the project's own
-  checks: scan shift, power-down, four-state reset, SLVT, utilization,
-  channels, clock-path slew and flat timing.
+- both levels to GDS, the slice's views for the top and the top's views for
+  the chip (`make views-top`), and the project's own checks: scan shift,
+  power-down, four-state reset, SLVT, utilization, channels, clock-path slew
+  and macro pin spacing;
+- the static drop of both levels on every supply, and hold in `scan_shift`
+  at the top (runs `hiz_top_grid_3` and `signoff_release_1`);
+- one `make signoff` from a clean checkout, end to end (`signoff_release_2`).
 
-Open (each stands in `signoff/pending` with its figure):
-- the top's static drop on VDD and VSS, 4.25% and 4.46% against 1.6%;
-- hold in `scan_shift` at the fast corner on the latest top layout: five
-  slice scan inputs miss by up to 15.3 ps, since the flow repairs hold in
-  function mode only;
-- DRC of the top: 668 M4 spacing markers where wires meet the level-1
-  macro pins;
-- the top's levels and record checks, which wait for a passing whole run of
-  the slice and of the top;
-- one `make signoff` from a clean checkout, end to end: its steps have run
-  one by one on the same build, not yet as one run.
+Open:
+- DRC of the top, a `tool:` row in `signoff/pending`. The sign-off draws
+  each kit macro's LEF pins and rails into the layout and flags M4.S.2 in the
+  24 nm gap between a signal pin and the end of that macro's own rail. No
+  shape of the design takes part. The project's own check `make
+  check-macro-spacing` stands in: it runs the kit's deck around every macro
+  with and without the design's shapes and finds no marker that the design
+  adds.
+- Flat timing, an own check, misses hold by 3.1 ps at the fast corner in
+  `func_on` and `func_off` (3.4 ps in `scan_shift`) on the path from
+  `scan_in[7]` to `g_link[3].u_link.link_quads[50]`. The top's own sign-off
+  meets hold on that path by 10.6 ps. In the flat netlist the port budgets
+  are set against the register nearest the mean clock arrival of all its
+  registers, the slices' included, and that reference arrives at 228.1 ps
+  where the sign-off's (`u_level2.blocks[47]`) arrives at 241.0 ps. The
+  top's 10 ps of hold margin does not cover the difference. This miss is
+  listed, not mended.
+- In `signoff_release_2`, the own-checks step stopped at flat timing, so the
+  macro spacing check ran afterwards on the same build. `make signoff` now
+  runs every check of a step.
+- The top is not signed off, since only SIGNOFF PASS counts.
 
 ## Using the repository
 
@@ -97,10 +118,10 @@ targets:
 |---|---|
 | `make model` | the protocol models (needs the `rumur` package) |
 | `make place-slice`, `make views-slice` | the slice through placement, or to GDS and its views |
-| `make place-top`, `make finish-top` | the top through placement, or to GDS |
+| `make place-top`, `make finish-top`, `make views-top` | the top through placement, to GDS, or its views for the chip |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make own-checks`, `make netlist-sims` | the project's own layout checks and netlist simulations |
-| `make picture-slice`, `make picture-top` | the layout pictures |
+| `make picture-slice`, `make picture-top`, `make picture-top-final` | the layout pictures |
 
 Results go to `build/`, which you may point at a cache folder.
 
