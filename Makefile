@@ -156,7 +156,7 @@ SLICE_CORNER_LIBS_slow = $(LIB_FILES)
 SLICE_CORNER_LIBS_typical = $(TYPICAL_LIB_FILES)
 SLICE_CORNER_LIBS_fast = $(FAST_LIB_FILES)
 views-slice: finish-slice
-	$(call stage,$(SLICE)/views.stamp,$(SLICE)/final.odb $(SLICE_SDC_FILES) flow/hiz_slice/views.tcl, \
+	$(call stage,$(SLICE)/views.stamp,$(SLICE)/final.odb $(SLICE_SDC_FILES) flow/hiz_slice/views.tcl flow/lib/views.tcl, \
 	  $(foreach corner,$(SLICE_CORNERS),env $(SLICE_DESIGN) RESULTS_DIR=$(SLICE) ODB_FILE=$(SLICE)/final.odb \
 	    CORNER=$(corner) CORNER_LIB_FILES="$(SLICE_CORNER_LIBS_$(corner))" \
 	    VIEWS_SDC=constraints/hiz_slice/views.sdc \

@@ -92,7 +92,7 @@ TOP_VIEW_LIBS_slow = $(LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz
 TOP_VIEW_LIBS_typical = $(TYPICAL_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz_slice/views/hiz_slice_typical.lib
 TOP_VIEW_LIBS_fast = $(FAST_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz_slice/views/hiz_slice_fast.lib
 views-top: finish-top
-	$(call stage,$(TOP)/views.stamp,$(TOP)/final.odb $(TOP_SDC_FILES) flow/hiz_top/views.tcl \
+	$(call stage,$(TOP)/views.stamp,$(TOP)/final.odb $(TOP_SDC_FILES) flow/hiz_top/views.tcl flow/lib/views.tcl \
 	  $(BUILD)/hiz_slice/views/hiz_slice_typical.lib, \
 	  $(foreach corner,slow typical fast,env $(TOP_ENV) ODB_FILE=$(TOP)/final.odb CORNER=$(corner) \
 	    CORNER_LIB_FILES="$(TOP_VIEW_LIBS_$(corner))" VIEWS_SDC=constraints/hiz_top/views.sdc \
