@@ -238,6 +238,15 @@ The analysis adds 1.8 mW for each leaf bank and 1.2 mW for each level-1
 macro; both are estimates, and so is every figure that rests on the
 typical-only macro models.
 
+At the top, M8 and M9 carry straps of 1.9 um every 6 um, the widest that
+keep the deck's 1 um beside wide metal, so that a 16 um pad covers two or
+three straps of its net. M7 stands every 5.4 um and M5 every 2.7 um over the
+top's rows. Over the slices, where the top routes no signal, M7 stands every
+1.8 um, because each slice draws some 71 mA through the 18 M6 rails of each
+net. Each level-1 macro, at 7 mW, has M5 and M6 straps of its own. The
+whole sign-off of this grid reads 1.23% on VDD, 1.22% on VDD_SW and 1.50% on
+VSS at the top (run signoff_release_2), VSS nearest its limit.
+
 Size
 ----
 
