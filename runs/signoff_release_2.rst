@@ -61,11 +61,18 @@ each on one path::
 
 The top's sign-off meets hold on that path by 10.6 ps. Its budget for
 ``scan_in[7]`` is set against ``u_level2.blocks[47]``, whose clock arrives
-at 241.0 ps. In the flat netlist the slices' registers are registers like
-any other, so the register nearest the mean arrival is chosen among them
-too, and the one chosen arrives 12.9 ps earlier. Which register that is was
-not read out. In run signoff_release_1 the same check passed. The miss is
-listed as open, and the design was not changed for it.
+at 241.0 ps. The flat script reads the constraints before the parasitics,
+so its reference register is chosen on ideal wires, and that register's
+clock arrives at 228.1 ps once the wires are read. A scratch copy of the
+script that reads the constraints again after the parasitics chose
+``u_port0.quads[9]`` (235.2 ps), and met hold at the fast corner in
+``func_on`` by 4.0 ps::
+
+  flat: fast func_on setup WNS 215.8 ps, TNS 0.0 ps, hold WNS 4.0 ps, TNS 0.0 ps
+
+In run signoff_release_1 the committed check passed. The miss stays listed,
+with this weakness of the check. Neither the check nor the design was
+changed for it.
 
 The flat-timing failure stopped the own-checks step before the macro
 spacing check, so ``make check-macro-spacing`` was then run on the same

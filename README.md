@@ -88,12 +88,13 @@ Open:
 - Flat timing, an own check, misses hold by 3.1 ps at the fast corner in
   `func_on` and `func_off` (3.4 ps in `scan_shift`) on the path from
   `scan_in[7]` to `g_link[3].u_link.link_quads[50]`. The top's own sign-off
-  meets hold on that path by 10.6 ps. In the flat netlist the port budgets
-  are set against the register nearest the mean clock arrival of all its
-  registers, the slices' included, and that reference arrives at 228.1 ps
-  where the sign-off's (`u_level2.blocks[47]`) arrives at 241.0 ps. The
-  top's 10 ps of hold margin does not cover the difference. This miss is
-  listed, not mended.
+  meets hold on that path by 10.6 ps. The flat script reads the constraints
+  before the parasitics, so it sets each port budget against a register
+  chosen on ideal wires, whose clock then arrives at 228.1 ps. A scratch copy
+  of the script that reads them again after the parasitics chose
+  `u_port0.quads[9]` (235.2 ps) and met hold there by 4.0 ps. The miss and
+  this weakness of the check are listed. Neither the check nor the design was
+  changed for them.
 - In `signoff_release_2`, the own-checks step stopped at flat timing, so the
   macro spacing check ran afterwards on the same build. `make signoff` now
   runs every check of a step.
