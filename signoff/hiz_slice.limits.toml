@@ -34,3 +34,10 @@ top_layer = "M6"
 # Estimated power of each leaf bank at the sustained full-rate workload
 [power]
 macro_mw.fakeram_256x64 = 1.8
+
+# Outline at the specification's 54% partition utilization: cells, taps and the
+# eight banks of the first full pass (about 8,610 um2) over a core of 15,950 um2,
+# with the slice's 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 16600

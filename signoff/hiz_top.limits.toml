@@ -71,3 +71,10 @@ min = 2000
 [[goal]]
 figure = "bench_max_visible_cycles"
 max = 12
+
+# L outline from four slices at 54% partition utilization: each quadrant holds two
+# slices side by side with their channel and edges, over the top's strip, and the
+# northeast quadrant is notched (bounding box about 201.5 x 2 by 217.6 x 2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 176000
