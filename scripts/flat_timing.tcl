@@ -31,15 +31,6 @@ if {[llength $slices] == 0} {
   exit 1
 }
 
-# Read the top's constraints of the mode, with the tree built
-# The slice's variation file is read as well, because the bank derate that it sets has no place in the top's.
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-foreach sdc $::env(EXTRA_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-
 # Apply a deliberate fault for the test case
 if {[info exists ::env(CHECK_CASE)]} {
   puts "flat: applying $::env(CHECK_CASE)"
@@ -52,6 +43,17 @@ foreach slice $slices {
 }
 read_spef $::env(TOP_SPEF)
 puts "flat: parasitics from $::env(SLICE_SPEF) for each slice and $::env(TOP_SPEF)"
+
+# Read the top's constraints of the mode, with the tree built
+# They come after the parasitics, because each port budget stands against the mean clock arrival of the
+# wired layout, as in sign-off. The slice's variation file is read as well, because the bank derate that it
+# sets has no place in the top's.
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+foreach sdc $::env(EXTRA_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 
 # Check that every loaded net is annotated
 set faults 0
