@@ -12,9 +12,12 @@ space := $(empty) $(empty)
 comma := ,
 
 include tools/tools.mk
+-include mk/handoff.mk
 -include flow/hiz_top/block.mk
 -include mk/own_checks.mk
 -include mk/macro_spacing.mk
+-include mk/timing_report.mk
+-include mk/unit_sizes.mk
 
 # Build folder
 # A clean clone has no build/ link to the cache, so it gets a plain folder.

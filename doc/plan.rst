@@ -218,9 +218,51 @@ the right column is R0, because the macro's pins are on its left edge. The
 merge lanes of each bank sit beside its pins, and the input queue and the
 reduction sit at the south end near the slice pins.
 
-The slice is sized for 54% utilization, cells and macros over its core. The
-crossbar sits near the west pins; the level-1 macros, level 2 and the query
-logic near the south pins; the power control beside the handshake pins.
+The crossbar sits near the west pins; the level-1 macros, level 2 and the
+query logic near the south pins; the power control beside the handshake pins.
+
+Slice utilization
+~~~~~~~~~~~~~~~~~
+
+The slice is sized for the specification's partition utilization of 54%.
+The floorplan sums the area of the synthesized cells, each flop at the area
+of the scan flop that replaces it, and of the eight banks, and sets the core
+width so that they fill 54% of the core. The height is fixed by the four
+stacked banks and the 44 rows under them, which gives a core of 86.184 um by
+180.360 um (15,544.1 um2).
+
+Utilization is the area of the standard cells, the tap cells and the banks
+over the core area, which is the extent of the rows. Fill and decap cells
+are not counted, because they only take up the room that the rest leaves.
+The partition check (``make check-partitions``) applies the same rule to the
+final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells (um2)
+     - Taps (um2)
+     - Banks (um2)
+     - Utilization
+   * - floorplan, synthesized netlist
+     - 2,775.7 (17,346 cells)
+     - 49.9 (1,710 taps)
+     - 5,617.9
+     - 54.32%
+   * - final layout
+     - 2,938.9 (19,308 cells)
+     - 49.9 (1,710 taps)
+     - 5,617.9
+     - 55.37%
+
+The taps add 0.3 points to the 54% that the floorplan aims at. The final
+layout adds 1,962 cells, the buffers and inverters of placement repair, port
+buffering, the clock tree and hold repair, which add another point. Its
+6,105.2 um2 of fill and decap cells are left out. Both figures come from
+``make unit-sizes`` (run unit_sizes_1), which reads the slice's floorplan
+and final layout in the build folder. That final layout is the one of run
+hiz_slice_signoff_full_3 (19,308 cells, 2,938.9 um2).
 
 Power grid
 ----------
@@ -250,20 +292,167 @@ VSS at the top (run signoff_release_2), VSS nearest its limit.
 Size
 ----
 
+The sizes come from synthesis at the slow corner. ``make unit-sizes``
+synthesizes each level a second time with the settings of its flat
+synthesis, keeping every module but optimizing across its borders, and
+counts each cell in the RTL instance that holds it. Its cells equal those of
+the flat netlist type by type and its registers equal them name by name, so
+the units add up to the flat count exactly. A unit without registers of its
+own (the bank scheduler, the lanes, the unions) is counted in the module
+around it. An inverter or buffer that synthesis places at the level itself
+on a value that leaves a unit, mostly the output inverter of a flip-flop, is
+counted in the unit that drives it. The figures below are those of run
+unit_sizes_1 on commit fc93675, with the RTL of commit b9fcdfa. Cells
+exclude macros, and registers are flip-flops.
+
+.. list-table:: ``hiz_slice``
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Registers
+   * - slice level: link beat register, beat decode, bank scheduler, bank
+       port
+     - 1
+     - 1,034
+     - 283
+   * - input queue
+     - 1
+     - 6,766
+     - 2,164
+   * - cleared flags
+     - 1
+     - 954
+     - 288
+   * - merge lanes
+     - 1
+     - 6,310
+     - 1,090
+   * - reduction
+     - 1
+     - 1,770
+     - 178
+   * - leaf banks (and 8 ``fakeram_256x64``)
+     - 8
+     - 512
+     - 0
+   * - total
+     -
+     - 17,346
+     - 4,003
+
+.. list-table:: ``hiz_top``
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Registers
+   * - top level: slice update registers, refill bounds, slice reset and
+       clamp enables
+     - 1
+     - 701
+     - 164
+   * - clock mux
+     - 1
+     - 2
+     - 0
+   * - reset synchronizer
+     - 1
+     - 9
+     - 2
+   * - port registers
+     - 2
+     - 2,166
+     - 1,082
+   * - crossbar
+     - 1
+     - 68
+     - 5
+   * - CLEAR barrier
+     - 1
+     - 96
+     - 32
+   * - links
+     - 4
+     - 12,656
+     - 3,316
+   * - power control
+     - 1
+     - 114
+     - 26
+   * - slice clock gates
+     - 4
+     - 4
+     - 0
+   * - clamps
+     - 4
+     - 196
+     - 0
+   * - level-1 wrappers and cleared flags (and 4 ``fakeregfile_128x64``)
+     - 1
+     - 3,827
+     - 1,032
+   * - level 2 and bin
+     - 1
+     - 5,854
+     - 1,210
+   * - query pipeline
+     - 1
+     - 1,044
+     - 87
+   * - scan output gate
+     - 1
+     - 35
+     - 0
+   * - total (and 4 ``hiz_slice`` partitions)
+     -
+     - 26,772
+     - 6,956
+
+The leaf banks' 512 cells are the selects of the bank write data, which
+synthesis moved into the bank wrappers. In the slice, the input queue and the
+merge take three quarters of the cells and 3,254 of the 4,003 registers,
+because the queue holds four whole tiles and the merge holds its registered
+operands and the merged tile. In the top the registers set the size: the
+links' whole-tile buffers and beat registers, the port registers, level 2
+and the level-1 cleared flags hold 6,640 of its 6,956 registers, and the
+links alone take 47% of its cells.
+
+The planned size of each level is the sum of its units.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Planned
-     - Contents
+     - Placed on the final layout
+     - First estimate
    * - ``hiz_slice``
+     - about 17,300 cells (17,346, 4,003 of them registers) and 8 banks
+     - 19,308 cells, 1,710 taps and 8 banks
      - about 23,000 cells and 8 banks
-     - input queue, scheduler, cleared flags, 16 merge lanes, reduction
    * - ``hiz_top``
+     - about 26,800 cells (26,772, 6,956 of them registers), 4 macros and
+       the 4 slices
+     - 41,261 cells, 6,257 taps and 4 macros
      - about 15,000 cells and 4 macros
-     - port registers, crossbar and links, level-1 flags, level 2 and bin,
-       query, power control, clamps
+   * - whole block
+     - about 96,200 cells (96,156, 22,968 of them registers) and 36 macros
+     - 118,493 cells, 13,097 taps and 36 macros
+     -
 
-``LANES`` moves a slice by only about 1,200 cells, and 8 lanes would halve
-the throughput, so it stays at 16. The run table records the count of the
-first synthesis of each level.
+The slice is a quarter below the first estimate and the top 78% above it.
+The design is neither padded nor cut to meet the estimates: the planned
+sizes follow the design, and no logic is added or removed for size.
+``LANES`` stays at 16, the top of its accepted range of 8 to 16, because 8
+lanes would halve the throughput. The RTL builds the 16-lane merge alone.
+
+The whole block holds 450,692 placed instances on its final layouts:
+118,493 cells, 13,097 taps, 319,066 fill and decap cells and 36 macros, or
+131,626 without fill and decap. This counts the top's final layout without
+its four partitions, and the slice's final layout four times. The layouts
+are those of runs signoff_release_2 (top, 41,261 cells) and
+hiz_slice_signoff_full_3 (slice, 19,308 cells). Most of the top's growth
+from synthesis to layout is hold buffers (6,753) and repair buffers (5,109).
