@@ -19,9 +19,9 @@ OWN_SPEF_hiz_slice = $(BUILD)/hiz_slice/views/hiz_slice_$(1).spef
 OWN_SPEF_hiz_top = $(OWN)/hiz_top.spef
 
 # Limits from the requirements
-# The utilization keeps the floorplan check's 3 points around the target.
+# The utilization may stray 1.5 points from the target, as in the floorplan check.
 SLVT_LIMIT_PCT = 28
-PARTITION_ENV = PARTITION=hiz_slice PARTITION_COUNT=4 UTILIZATION_TARGET_PCT=54 UTILIZATION_TOLERANCE_PCT=3 \
+PARTITION_ENV = PARTITION=hiz_slice PARTITION_COUNT=4 UTILIZATION_TARGET_PCT=54 UTILIZATION_TOLERANCE_PCT=1.5 \
   CHANNEL_LIMIT_UM=12
 
 own-checks: check-slvt check-partitions check-clock-slew flat-timing check-macro-spacing

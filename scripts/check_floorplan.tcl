@@ -68,8 +68,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set target $::env(CORE_UTILIZATION)
 puts [format "check: utilization %.1f%%, target %s%%" $utilization $target]
-if {abs($utilization - $target) > 3.0} {
-  fault [format "utilization %.1f%% is more than 3 points from %s%%" $utilization $target]
+if {abs($utilization - $target) > 1.5} {
+  fault [format "utilization %.1f%% is more than 1.5 points from %s%%" $utilization $target]
 }
 
 # Check the macros: placed, inside the core, on the grid, apart, pins towards the centre
