@@ -2,464 +2,437 @@
 
 [power]
 sources.VDD = [
-  ["M9", 27.080, 18.000],
-  ["M9", 27.080, 24.000],
-  ["M9", 27.080, 30.000],
-  ["M9", 21.080, 18.000],
-  ["M9", 21.080, 24.000],
-  ["M9", 21.080, 30.000],
-  ["M9", 15.080, 18.000],
-  ["M9", 15.080, 24.000],
-  ["M9", 15.080, 30.000],
-  ["M9", 27.080, 114.000],
-  ["M9", 27.080, 120.000],
-  ["M9", 27.080, 126.000],
-  ["M9", 21.080, 114.000],
-  ["M9", 21.080, 120.000],
-  ["M9", 21.080, 126.000],
-  ["M9", 15.080, 114.000],
-  ["M9", 15.080, 120.000],
-  ["M9", 15.080, 126.000],
-  ["M9", 27.080, 210.000],
-  ["M9", 27.080, 216.000],
-  ["M9", 27.080, 222.000],
-  ["M9", 21.080, 210.000],
-  ["M9", 21.080, 216.000],
-  ["M9", 21.080, 222.000],
-  ["M9", 15.080, 210.000],
-  ["M9", 15.080, 216.000],
-  ["M9", 15.080, 222.000],
-  ["M9", 75.080, 66.000],
-  ["M9", 75.080, 72.000],
-  ["M9", 75.080, 78.000],
-  ["M9", 69.080, 66.000],
-  ["M9", 69.080, 72.000],
-  ["M9", 69.080, 78.000],
-  ["M9", 63.080, 66.000],
-  ["M9", 63.080, 72.000],
-  ["M9", 63.080, 78.000],
-  ["M9", 75.080, 162.000],
-  ["M9", 75.080, 168.000],
-  ["M9", 75.080, 174.000],
-  ["M9", 69.080, 162.000],
-  ["M9", 69.080, 168.000],
-  ["M9", 69.080, 174.000],
-  ["M9", 63.080, 162.000],
-  ["M9", 63.080, 168.000],
-  ["M9", 63.080, 174.000],
-  ["M9", 123.080, 18.000],
-  ["M9", 123.080, 24.000],
-  ["M9", 123.080, 30.000],
-  ["M9", 117.080, 18.000],
-  ["M9", 117.080, 24.000],
-  ["M9", 117.080, 30.000],
-  ["M9", 111.080, 18.000],
-  ["M9", 111.080, 24.000],
-  ["M9", 111.080, 30.000],
-  ["M9", 123.080, 114.000],
-  ["M9", 123.080, 120.000],
-  ["M9", 123.080, 126.000],
-  ["M9", 117.080, 114.000],
-  ["M9", 117.080, 120.000],
-  ["M9", 117.080, 126.000],
-  ["M9", 111.080, 114.000],
-  ["M9", 111.080, 120.000],
-  ["M9", 111.080, 126.000],
-  ["M9", 123.080, 210.000],
-  ["M9", 123.080, 216.000],
-  ["M9", 123.080, 222.000],
-  ["M9", 117.080, 210.000],
-  ["M9", 117.080, 216.000],
-  ["M9", 117.080, 222.000],
-  ["M9", 111.080, 210.000],
-  ["M9", 111.080, 216.000],
-  ["M9", 111.080, 222.000],
-  ["M9", 171.080, 66.000],
-  ["M9", 171.080, 72.000],
-  ["M9", 171.080, 78.000],
-  ["M9", 165.080, 66.000],
-  ["M9", 165.080, 72.000],
-  ["M9", 165.080, 78.000],
-  ["M9", 159.080, 66.000],
-  ["M9", 159.080, 72.000],
-  ["M9", 159.080, 78.000],
-  ["M9", 171.080, 162.000],
-  ["M9", 171.080, 168.000],
-  ["M9", 171.080, 174.000],
-  ["M9", 165.080, 162.000],
-  ["M9", 165.080, 168.000],
-  ["M9", 165.080, 174.000],
-  ["M9", 159.080, 162.000],
-  ["M9", 159.080, 168.000],
-  ["M9", 159.080, 174.000],
-  ["M9", 219.080, 18.000],
-  ["M9", 219.080, 24.000],
-  ["M9", 213.080, 18.000],
-  ["M9", 213.080, 24.000],
-  ["M9", 207.080, 18.000],
-  ["M9", 207.080, 24.000],
-  ["M9", 315.080, 18.000],
-  ["M9", 315.080, 24.000],
-  ["M9", 309.080, 18.000],
-  ["M9", 309.080, 24.000],
-  ["M9", 303.080, 18.000],
-  ["M9", 303.080, 24.000]
+  ["M9", 45.080, 18.000],
+  ["M9", 45.080, 24.000],
+  ["M9", 45.080, 30.000],
+  ["M9", 39.080, 18.000],
+  ["M9", 39.080, 24.000],
+  ["M9", 39.080, 30.000],
+  ["M9", 33.080, 18.000],
+  ["M9", 33.080, 24.000],
+  ["M9", 33.080, 30.000],
+  ["M9", 45.080, 114.000],
+  ["M9", 45.080, 120.000],
+  ["M9", 45.080, 126.000],
+  ["M9", 39.080, 114.000],
+  ["M9", 39.080, 120.000],
+  ["M9", 39.080, 126.000],
+  ["M9", 33.080, 114.000],
+  ["M9", 33.080, 120.000],
+  ["M9", 33.080, 126.000],
+  ["M9", 45.080, 210.000],
+  ["M9", 45.080, 216.000],
+  ["M9", 45.080, 222.000],
+  ["M9", 39.080, 210.000],
+  ["M9", 39.080, 216.000],
+  ["M9", 39.080, 222.000],
+  ["M9", 33.080, 210.000],
+  ["M9", 33.080, 216.000],
+  ["M9", 33.080, 222.000],
+  ["M9", 93.080, 66.000],
+  ["M9", 93.080, 72.000],
+  ["M9", 93.080, 78.000],
+  ["M9", 87.080, 66.000],
+  ["M9", 87.080, 72.000],
+  ["M9", 87.080, 78.000],
+  ["M9", 81.080, 66.000],
+  ["M9", 81.080, 72.000],
+  ["M9", 81.080, 78.000],
+  ["M9", 93.080, 162.000],
+  ["M9", 93.080, 168.000],
+  ["M9", 93.080, 174.000],
+  ["M9", 87.080, 162.000],
+  ["M9", 87.080, 168.000],
+  ["M9", 87.080, 174.000],
+  ["M9", 81.080, 162.000],
+  ["M9", 81.080, 168.000],
+  ["M9", 81.080, 174.000],
+  ["M9", 141.080, 18.000],
+  ["M9", 141.080, 24.000],
+  ["M9", 141.080, 30.000],
+  ["M9", 135.080, 18.000],
+  ["M9", 135.080, 24.000],
+  ["M9", 135.080, 30.000],
+  ["M9", 129.080, 18.000],
+  ["M9", 129.080, 24.000],
+  ["M9", 129.080, 30.000],
+  ["M9", 141.080, 114.000],
+  ["M9", 141.080, 120.000],
+  ["M9", 141.080, 126.000],
+  ["M9", 135.080, 114.000],
+  ["M9", 135.080, 120.000],
+  ["M9", 135.080, 126.000],
+  ["M9", 129.080, 114.000],
+  ["M9", 129.080, 120.000],
+  ["M9", 129.080, 126.000],
+  ["M9", 141.080, 210.000],
+  ["M9", 141.080, 216.000],
+  ["M9", 141.080, 222.000],
+  ["M9", 135.080, 210.000],
+  ["M9", 135.080, 216.000],
+  ["M9", 135.080, 222.000],
+  ["M9", 129.080, 210.000],
+  ["M9", 129.080, 216.000],
+  ["M9", 129.080, 222.000],
+  ["M9", 189.080, 66.000],
+  ["M9", 189.080, 72.000],
+  ["M9", 189.080, 78.000],
+  ["M9", 183.080, 66.000],
+  ["M9", 183.080, 72.000],
+  ["M9", 183.080, 78.000],
+  ["M9", 177.080, 66.000],
+  ["M9", 177.080, 72.000],
+  ["M9", 177.080, 78.000],
+  ["M9", 189.080, 162.000],
+  ["M9", 189.080, 168.000],
+  ["M9", 189.080, 174.000],
+  ["M9", 183.080, 162.000],
+  ["M9", 183.080, 168.000],
+  ["M9", 183.080, 174.000],
+  ["M9", 177.080, 162.000],
+  ["M9", 177.080, 168.000],
+  ["M9", 177.080, 174.000],
+  ["M9", 237.080, 18.000],
+  ["M9", 237.080, 24.000],
+  ["M9", 231.080, 18.000],
+  ["M9", 231.080, 24.000],
+  ["M9", 225.080, 18.000],
+  ["M9", 225.080, 24.000],
+  ["M9", 333.080, 18.000],
+  ["M9", 333.080, 24.000],
+  ["M9", 327.080, 18.000],
+  ["M9", 327.080, 24.000],
+  ["M9", 321.080, 18.000],
+  ["M9", 321.080, 24.000]
 ]
 sources.VDD_SW = [
-  ["M9", 31.040, 306.000],
-  ["M9", 31.040, 312.000],
-  ["M9", 31.040, 318.000],
-  ["M9", 25.040, 306.000],
-  ["M9", 25.040, 312.000],
-  ["M9", 25.040, 318.000],
-  ["M9", 19.040, 306.000],
-  ["M9", 19.040, 312.000],
-  ["M9", 19.040, 318.000],
-  ["M9", 31.040, 402.000],
-  ["M9", 31.040, 408.000],
-  ["M9", 31.040, 414.000],
-  ["M9", 25.040, 402.000],
-  ["M9", 25.040, 408.000],
-  ["M9", 25.040, 414.000],
-  ["M9", 19.040, 402.000],
-  ["M9", 19.040, 408.000],
-  ["M9", 19.040, 414.000],
-  ["M9", 79.040, 258.000],
-  ["M9", 79.040, 264.000],
-  ["M9", 79.040, 270.000],
-  ["M9", 73.040, 258.000],
-  ["M9", 73.040, 264.000],
-  ["M9", 73.040, 270.000],
-  ["M9", 67.040, 258.000],
-  ["M9", 67.040, 264.000],
-  ["M9", 67.040, 270.000],
-  ["M9", 79.040, 354.000],
-  ["M9", 79.040, 360.000],
-  ["M9", 79.040, 366.000],
-  ["M9", 73.040, 354.000],
-  ["M9", 73.040, 360.000],
-  ["M9", 73.040, 366.000],
-  ["M9", 67.040, 354.000],
-  ["M9", 67.040, 360.000],
-  ["M9", 67.040, 366.000],
-  ["M9", 123.392, 306.000],
-  ["M9", 123.392, 312.000],
-  ["M9", 123.392, 318.000],
-  ["M9", 117.392, 306.000],
-  ["M9", 117.392, 312.000],
-  ["M9", 117.392, 318.000],
-  ["M9", 111.392, 306.000],
-  ["M9", 111.392, 312.000],
-  ["M9", 111.392, 318.000],
-  ["M9", 123.392, 402.000],
-  ["M9", 123.392, 408.000],
-  ["M9", 123.392, 414.000],
-  ["M9", 117.392, 402.000],
-  ["M9", 117.392, 408.000],
-  ["M9", 117.392, 414.000],
-  ["M9", 111.392, 402.000],
-  ["M9", 111.392, 408.000],
-  ["M9", 111.392, 414.000],
-  ["M9", 171.392, 258.000],
-  ["M9", 171.392, 264.000],
-  ["M9", 171.392, 270.000],
-  ["M9", 165.392, 258.000],
-  ["M9", 165.392, 264.000],
-  ["M9", 165.392, 270.000],
-  ["M9", 159.392, 258.000],
-  ["M9", 159.392, 264.000],
-  ["M9", 159.392, 270.000],
-  ["M9", 171.392, 354.000],
-  ["M9", 171.392, 360.000],
-  ["M9", 171.392, 366.000],
-  ["M9", 165.392, 354.000],
-  ["M9", 165.392, 360.000],
-  ["M9", 165.392, 366.000],
-  ["M9", 159.392, 354.000],
-  ["M9", 159.392, 360.000],
-  ["M9", 159.392, 366.000],
-  ["M9", 221.792, 114.000],
-  ["M9", 221.792, 120.000],
-  ["M9", 221.792, 126.000],
-  ["M9", 215.792, 114.000],
-  ["M9", 215.792, 120.000],
-  ["M9", 215.792, 126.000],
-  ["M9", 209.792, 114.000],
-  ["M9", 209.792, 120.000],
-  ["M9", 209.792, 126.000],
-  ["M9", 269.792, 66.000],
-  ["M9", 269.792, 72.000],
-  ["M9", 269.792, 78.000],
-  ["M9", 263.792, 66.000],
-  ["M9", 263.792, 72.000],
-  ["M9", 263.792, 78.000],
-  ["M9", 257.792, 66.000],
-  ["M9", 257.792, 72.000],
-  ["M9", 257.792, 78.000],
-  ["M9", 269.792, 162.000],
-  ["M9", 269.792, 168.000],
-  ["M9", 269.792, 174.000],
-  ["M9", 263.792, 162.000],
-  ["M9", 263.792, 168.000],
-  ["M9", 263.792, 174.000],
-  ["M9", 257.792, 162.000],
-  ["M9", 257.792, 168.000],
-  ["M9", 257.792, 174.000],
+  ["M9", 43.040, 306.000],
+  ["M9", 43.040, 312.000],
+  ["M9", 43.040, 318.000],
+  ["M9", 37.040, 306.000],
+  ["M9", 37.040, 312.000],
+  ["M9", 37.040, 318.000],
+  ["M9", 43.040, 402.000],
+  ["M9", 43.040, 408.000],
+  ["M9", 43.040, 414.000],
+  ["M9", 37.040, 402.000],
+  ["M9", 37.040, 408.000],
+  ["M9", 37.040, 414.000],
+  ["M9", 91.040, 258.000],
+  ["M9", 91.040, 264.000],
+  ["M9", 91.040, 270.000],
+  ["M9", 85.040, 258.000],
+  ["M9", 85.040, 264.000],
+  ["M9", 85.040, 270.000],
+  ["M9", 91.040, 354.000],
+  ["M9", 91.040, 360.000],
+  ["M9", 91.040, 366.000],
+  ["M9", 85.040, 354.000],
+  ["M9", 85.040, 360.000],
+  ["M9", 85.040, 366.000],
+  ["M9", 141.392, 306.000],
+  ["M9", 141.392, 312.000],
+  ["M9", 141.392, 318.000],
+  ["M9", 135.392, 306.000],
+  ["M9", 135.392, 312.000],
+  ["M9", 135.392, 318.000],
+  ["M9", 129.392, 306.000],
+  ["M9", 129.392, 312.000],
+  ["M9", 129.392, 318.000],
+  ["M9", 141.392, 402.000],
+  ["M9", 141.392, 408.000],
+  ["M9", 141.392, 414.000],
+  ["M9", 135.392, 402.000],
+  ["M9", 135.392, 408.000],
+  ["M9", 135.392, 414.000],
+  ["M9", 129.392, 402.000],
+  ["M9", 129.392, 408.000],
+  ["M9", 129.392, 414.000],
+  ["M9", 189.392, 258.000],
+  ["M9", 189.392, 264.000],
+  ["M9", 189.392, 270.000],
+  ["M9", 183.392, 258.000],
+  ["M9", 183.392, 264.000],
+  ["M9", 183.392, 270.000],
+  ["M9", 177.392, 258.000],
+  ["M9", 177.392, 264.000],
+  ["M9", 177.392, 270.000],
+  ["M9", 189.392, 354.000],
+  ["M9", 189.392, 360.000],
+  ["M9", 189.392, 366.000],
+  ["M9", 183.392, 354.000],
+  ["M9", 183.392, 360.000],
+  ["M9", 183.392, 366.000],
+  ["M9", 177.392, 354.000],
+  ["M9", 177.392, 360.000],
+  ["M9", 177.392, 366.000],
+  ["M9", 239.792, 114.000],
+  ["M9", 239.792, 120.000],
+  ["M9", 239.792, 126.000],
+  ["M9", 233.792, 114.000],
+  ["M9", 233.792, 120.000],
+  ["M9", 233.792, 126.000],
+  ["M9", 227.792, 114.000],
+  ["M9", 227.792, 120.000],
+  ["M9", 227.792, 126.000],
+  ["M9", 287.792, 66.000],
+  ["M9", 287.792, 72.000],
+  ["M9", 287.792, 78.000],
+  ["M9", 281.792, 66.000],
+  ["M9", 281.792, 72.000],
+  ["M9", 281.792, 78.000],
+  ["M9", 275.792, 66.000],
+  ["M9", 275.792, 72.000],
+  ["M9", 275.792, 78.000],
+  ["M9", 287.792, 162.000],
+  ["M9", 287.792, 168.000],
+  ["M9", 287.792, 174.000],
+  ["M9", 281.792, 162.000],
+  ["M9", 281.792, 168.000],
+  ["M9", 281.792, 174.000],
+  ["M9", 275.792, 162.000],
+  ["M9", 275.792, 168.000],
+  ["M9", 275.792, 174.000],
+  ["M9", 332.192, 114.000],
+  ["M9", 332.192, 120.000],
+  ["M9", 332.192, 126.000],
+  ["M9", 326.192, 114.000],
+  ["M9", 326.192, 120.000],
+  ["M9", 326.192, 126.000],
   ["M9", 320.192, 114.000],
   ["M9", 320.192, 120.000],
   ["M9", 320.192, 126.000],
-  ["M9", 314.192, 114.000],
-  ["M9", 314.192, 120.000],
-  ["M9", 314.192, 126.000],
-  ["M9", 308.192, 114.000],
-  ["M9", 308.192, 120.000],
-  ["M9", 308.192, 126.000],
+  ["M9", 380.192, 66.000],
+  ["M9", 380.192, 72.000],
+  ["M9", 380.192, 78.000],
+  ["M9", 374.192, 66.000],
+  ["M9", 374.192, 72.000],
+  ["M9", 374.192, 78.000],
   ["M9", 368.192, 66.000],
   ["M9", 368.192, 72.000],
   ["M9", 368.192, 78.000],
-  ["M9", 362.192, 66.000],
-  ["M9", 362.192, 72.000],
-  ["M9", 362.192, 78.000],
-  ["M9", 356.192, 66.000],
-  ["M9", 356.192, 72.000],
-  ["M9", 356.192, 78.000],
+  ["M9", 380.192, 162.000],
+  ["M9", 380.192, 168.000],
+  ["M9", 380.192, 174.000],
+  ["M9", 374.192, 162.000],
+  ["M9", 374.192, 168.000],
+  ["M9", 374.192, 174.000],
   ["M9", 368.192, 162.000],
   ["M9", 368.192, 168.000],
-  ["M9", 368.192, 174.000],
-  ["M9", 362.192, 162.000],
-  ["M9", 362.192, 168.000],
-  ["M9", 362.192, 174.000],
-  ["M9", 356.192, 162.000],
-  ["M9", 356.192, 168.000],
-  ["M9", 356.192, 174.000]
+  ["M9", 368.192, 174.000]
 ]
 sources.VSS = [
-  ["M9", 30.080, 66.000],
-  ["M9", 30.080, 72.000],
-  ["M9", 30.080, 78.000],
-  ["M9", 24.080, 66.000],
-  ["M9", 24.080, 72.000],
-  ["M9", 24.080, 78.000],
-  ["M9", 18.080, 66.000],
-  ["M9", 18.080, 72.000],
-  ["M9", 18.080, 78.000],
-  ["M9", 30.080, 162.000],
-  ["M9", 30.080, 168.000],
-  ["M9", 30.080, 174.000],
-  ["M9", 24.080, 162.000],
-  ["M9", 24.080, 168.000],
-  ["M9", 24.080, 174.000],
-  ["M9", 18.080, 162.000],
-  ["M9", 18.080, 168.000],
-  ["M9", 18.080, 174.000],
-  ["M9", 28.040, 258.000],
-  ["M9", 28.040, 264.000],
-  ["M9", 28.040, 270.000],
-  ["M9", 22.040, 258.000],
-  ["M9", 22.040, 264.000],
-  ["M9", 22.040, 270.000],
-  ["M9", 16.040, 258.000],
-  ["M9", 16.040, 264.000],
-  ["M9", 16.040, 270.000],
-  ["M9", 28.040, 354.000],
-  ["M9", 28.040, 360.000],
-  ["M9", 28.040, 366.000],
-  ["M9", 22.040, 354.000],
-  ["M9", 22.040, 360.000],
-  ["M9", 22.040, 366.000],
-  ["M9", 16.040, 354.000],
-  ["M9", 16.040, 360.000],
-  ["M9", 16.040, 366.000],
-  ["M9", 78.080, 18.000],
-  ["M9", 78.080, 24.000],
-  ["M9", 78.080, 30.000],
-  ["M9", 72.080, 18.000],
-  ["M9", 72.080, 24.000],
-  ["M9", 72.080, 30.000],
-  ["M9", 66.080, 18.000],
-  ["M9", 66.080, 24.000],
-  ["M9", 66.080, 30.000],
-  ["M9", 78.080, 114.000],
-  ["M9", 78.080, 120.000],
-  ["M9", 78.080, 126.000],
-  ["M9", 72.080, 114.000],
-  ["M9", 72.080, 120.000],
-  ["M9", 72.080, 126.000],
-  ["M9", 66.080, 114.000],
-  ["M9", 66.080, 120.000],
-  ["M9", 66.080, 126.000],
-  ["M9", 78.080, 210.000],
-  ["M9", 78.080, 216.000],
-  ["M9", 78.080, 222.000],
-  ["M9", 72.080, 210.000],
-  ["M9", 72.080, 216.000],
-  ["M9", 72.080, 222.000],
-  ["M9", 66.080, 210.000],
-  ["M9", 66.080, 216.000],
-  ["M9", 66.080, 222.000],
-  ["M9", 76.040, 306.000],
-  ["M9", 76.040, 312.000],
-  ["M9", 76.040, 318.000],
-  ["M9", 70.040, 306.000],
-  ["M9", 70.040, 312.000],
-  ["M9", 70.040, 318.000],
-  ["M9", 64.040, 306.000],
-  ["M9", 64.040, 312.000],
-  ["M9", 64.040, 318.000],
-  ["M9", 76.040, 402.000],
-  ["M9", 76.040, 408.000],
-  ["M9", 76.040, 414.000],
-  ["M9", 70.040, 402.000],
-  ["M9", 70.040, 408.000],
-  ["M9", 70.040, 414.000],
-  ["M9", 64.040, 402.000],
-  ["M9", 64.040, 408.000],
-  ["M9", 64.040, 414.000],
-  ["M9", 126.080, 66.000],
-  ["M9", 126.080, 72.000],
-  ["M9", 126.080, 78.000],
-  ["M9", 120.080, 66.000],
-  ["M9", 120.080, 72.000],
-  ["M9", 120.080, 78.000],
-  ["M9", 114.080, 66.000],
-  ["M9", 114.080, 72.000],
-  ["M9", 114.080, 78.000],
-  ["M9", 126.080, 162.000],
-  ["M9", 126.080, 168.000],
-  ["M9", 126.080, 174.000],
-  ["M9", 120.080, 162.000],
-  ["M9", 120.080, 168.000],
-  ["M9", 120.080, 174.000],
-  ["M9", 114.080, 162.000],
-  ["M9", 114.080, 168.000],
-  ["M9", 114.080, 174.000],
-  ["M9", 126.392, 258.000],
-  ["M9", 126.392, 264.000],
-  ["M9", 126.392, 270.000],
-  ["M9", 120.392, 258.000],
-  ["M9", 120.392, 264.000],
-  ["M9", 120.392, 270.000],
-  ["M9", 114.392, 258.000],
-  ["M9", 114.392, 264.000],
-  ["M9", 114.392, 270.000],
-  ["M9", 126.392, 354.000],
-  ["M9", 126.392, 360.000],
-  ["M9", 126.392, 366.000],
-  ["M9", 120.392, 354.000],
-  ["M9", 120.392, 360.000],
-  ["M9", 120.392, 366.000],
-  ["M9", 114.392, 354.000],
-  ["M9", 114.392, 360.000],
-  ["M9", 114.392, 366.000],
-  ["M9", 174.080, 18.000],
-  ["M9", 174.080, 24.000],
-  ["M9", 174.080, 30.000],
-  ["M9", 168.080, 18.000],
-  ["M9", 168.080, 24.000],
-  ["M9", 168.080, 30.000],
-  ["M9", 162.080, 18.000],
-  ["M9", 162.080, 24.000],
-  ["M9", 162.080, 30.000],
-  ["M9", 174.080, 114.000],
-  ["M9", 174.080, 120.000],
-  ["M9", 174.080, 126.000],
-  ["M9", 168.080, 114.000],
-  ["M9", 168.080, 120.000],
-  ["M9", 168.080, 126.000],
-  ["M9", 162.080, 114.000],
-  ["M9", 162.080, 120.000],
-  ["M9", 162.080, 126.000],
-  ["M9", 174.080, 210.000],
-  ["M9", 174.080, 216.000],
-  ["M9", 174.080, 222.000],
-  ["M9", 168.080, 210.000],
-  ["M9", 168.080, 216.000],
-  ["M9", 168.080, 222.000],
-  ["M9", 162.080, 210.000],
-  ["M9", 162.080, 216.000],
-  ["M9", 162.080, 222.000],
-  ["M9", 174.392, 306.000],
-  ["M9", 174.392, 312.000],
-  ["M9", 174.392, 318.000],
-  ["M9", 168.392, 306.000],
-  ["M9", 168.392, 312.000],
-  ["M9", 168.392, 318.000],
-  ["M9", 162.392, 306.000],
-  ["M9", 162.392, 312.000],
-  ["M9", 162.392, 318.000],
-  ["M9", 174.392, 402.000],
-  ["M9", 174.392, 408.000],
-  ["M9", 174.392, 414.000],
-  ["M9", 168.392, 402.000],
-  ["M9", 168.392, 408.000],
-  ["M9", 168.392, 414.000],
-  ["M9", 162.392, 402.000],
-  ["M9", 162.392, 408.000],
-  ["M9", 162.392, 414.000],
+  ["M9", 48.080, 66.000],
+  ["M9", 48.080, 72.000],
+  ["M9", 48.080, 78.000],
+  ["M9", 42.080, 66.000],
+  ["M9", 42.080, 72.000],
+  ["M9", 42.080, 78.000],
+  ["M9", 36.080, 66.000],
+  ["M9", 36.080, 72.000],
+  ["M9", 36.080, 78.000],
+  ["M9", 48.080, 162.000],
+  ["M9", 48.080, 168.000],
+  ["M9", 48.080, 174.000],
+  ["M9", 42.080, 162.000],
+  ["M9", 42.080, 168.000],
+  ["M9", 42.080, 174.000],
+  ["M9", 36.080, 162.000],
+  ["M9", 36.080, 168.000],
+  ["M9", 36.080, 174.000],
+  ["M9", 46.040, 258.000],
+  ["M9", 46.040, 264.000],
+  ["M9", 46.040, 270.000],
+  ["M9", 40.040, 258.000],
+  ["M9", 40.040, 264.000],
+  ["M9", 40.040, 270.000],
+  ["M9", 34.040, 258.000],
+  ["M9", 34.040, 264.000],
+  ["M9", 34.040, 270.000],
+  ["M9", 46.040, 354.000],
+  ["M9", 46.040, 360.000],
+  ["M9", 46.040, 366.000],
+  ["M9", 40.040, 354.000],
+  ["M9", 40.040, 360.000],
+  ["M9", 40.040, 366.000],
+  ["M9", 34.040, 354.000],
+  ["M9", 34.040, 360.000],
+  ["M9", 34.040, 366.000],
+  ["M9", 96.080, 18.000],
+  ["M9", 96.080, 24.000],
+  ["M9", 96.080, 30.000],
+  ["M9", 90.080, 18.000],
+  ["M9", 90.080, 24.000],
+  ["M9", 90.080, 30.000],
+  ["M9", 84.080, 18.000],
+  ["M9", 84.080, 24.000],
+  ["M9", 84.080, 30.000],
+  ["M9", 96.080, 114.000],
+  ["M9", 96.080, 120.000],
+  ["M9", 96.080, 126.000],
+  ["M9", 90.080, 114.000],
+  ["M9", 90.080, 120.000],
+  ["M9", 90.080, 126.000],
+  ["M9", 84.080, 114.000],
+  ["M9", 84.080, 120.000],
+  ["M9", 84.080, 126.000],
+  ["M9", 96.080, 210.000],
+  ["M9", 96.080, 216.000],
+  ["M9", 96.080, 222.000],
+  ["M9", 90.080, 210.000],
+  ["M9", 90.080, 216.000],
+  ["M9", 90.080, 222.000],
+  ["M9", 84.080, 210.000],
+  ["M9", 84.080, 216.000],
+  ["M9", 84.080, 222.000],
+  ["M9", 88.040, 306.000],
+  ["M9", 88.040, 312.000],
+  ["M9", 88.040, 318.000],
+  ["M9", 82.040, 306.000],
+  ["M9", 82.040, 312.000],
+  ["M9", 82.040, 318.000],
+  ["M9", 88.040, 402.000],
+  ["M9", 88.040, 408.000],
+  ["M9", 88.040, 414.000],
+  ["M9", 82.040, 402.000],
+  ["M9", 82.040, 408.000],
+  ["M9", 82.040, 414.000],
+  ["M9", 144.080, 66.000],
+  ["M9", 144.080, 72.000],
+  ["M9", 144.080, 78.000],
+  ["M9", 138.080, 66.000],
+  ["M9", 138.080, 72.000],
+  ["M9", 138.080, 78.000],
+  ["M9", 132.080, 66.000],
+  ["M9", 132.080, 72.000],
+  ["M9", 132.080, 78.000],
+  ["M9", 144.080, 162.000],
+  ["M9", 144.080, 168.000],
+  ["M9", 144.080, 174.000],
+  ["M9", 138.080, 162.000],
+  ["M9", 138.080, 168.000],
+  ["M9", 138.080, 174.000],
+  ["M9", 132.080, 162.000],
+  ["M9", 132.080, 168.000],
+  ["M9", 132.080, 174.000],
+  ["M9", 144.392, 258.000],
+  ["M9", 144.392, 264.000],
+  ["M9", 144.392, 270.000],
+  ["M9", 138.392, 258.000],
+  ["M9", 138.392, 264.000],
+  ["M9", 138.392, 270.000],
+  ["M9", 132.392, 258.000],
+  ["M9", 132.392, 264.000],
+  ["M9", 132.392, 270.000],
+  ["M9", 144.392, 354.000],
+  ["M9", 144.392, 360.000],
+  ["M9", 144.392, 366.000],
+  ["M9", 138.392, 354.000],
+  ["M9", 138.392, 360.000],
+  ["M9", 138.392, 366.000],
+  ["M9", 132.392, 354.000],
+  ["M9", 132.392, 360.000],
+  ["M9", 132.392, 366.000],
+  ["M9", 192.080, 18.000],
+  ["M9", 192.080, 24.000],
+  ["M9", 192.080, 30.000],
+  ["M9", 186.080, 18.000],
+  ["M9", 186.080, 24.000],
+  ["M9", 186.080, 30.000],
+  ["M9", 180.080, 18.000],
+  ["M9", 180.080, 24.000],
+  ["M9", 180.080, 30.000],
+  ["M9", 192.080, 114.000],
+  ["M9", 192.080, 120.000],
+  ["M9", 192.080, 126.000],
+  ["M9", 186.080, 114.000],
+  ["M9", 186.080, 120.000],
+  ["M9", 186.080, 126.000],
+  ["M9", 180.080, 114.000],
+  ["M9", 180.080, 120.000],
+  ["M9", 180.080, 126.000],
+  ["M9", 186.080, 210.000],
+  ["M9", 186.080, 216.000],
+  ["M9", 186.080, 222.000],
+  ["M9", 180.080, 210.000],
+  ["M9", 180.080, 216.000],
+  ["M9", 180.080, 222.000],
+  ["M9", 186.392, 306.000],
+  ["M9", 186.392, 312.000],
+  ["M9", 186.392, 318.000],
+  ["M9", 180.392, 306.000],
+  ["M9", 180.392, 312.000],
+  ["M9", 180.392, 318.000],
+  ["M9", 186.392, 402.000],
+  ["M9", 186.392, 408.000],
+  ["M9", 186.392, 414.000],
+  ["M9", 180.392, 402.000],
+  ["M9", 180.392, 408.000],
+  ["M9", 180.392, 414.000],
+  ["M9", 236.792, 66.000],
+  ["M9", 236.792, 72.000],
+  ["M9", 236.792, 78.000],
+  ["M9", 230.792, 66.000],
+  ["M9", 230.792, 72.000],
+  ["M9", 230.792, 78.000],
   ["M9", 224.792, 66.000],
   ["M9", 224.792, 72.000],
   ["M9", 224.792, 78.000],
-  ["M9", 218.792, 66.000],
-  ["M9", 218.792, 72.000],
-  ["M9", 218.792, 78.000],
-  ["M9", 212.792, 66.000],
-  ["M9", 212.792, 72.000],
-  ["M9", 212.792, 78.000],
+  ["M9", 236.792, 162.000],
+  ["M9", 236.792, 168.000],
+  ["M9", 236.792, 174.000],
+  ["M9", 230.792, 162.000],
+  ["M9", 230.792, 168.000],
+  ["M9", 230.792, 174.000],
   ["M9", 224.792, 162.000],
   ["M9", 224.792, 168.000],
   ["M9", 224.792, 174.000],
-  ["M9", 218.792, 162.000],
-  ["M9", 218.792, 168.000],
-  ["M9", 218.792, 174.000],
-  ["M9", 212.792, 162.000],
-  ["M9", 212.792, 168.000],
-  ["M9", 212.792, 174.000],
-  ["M9", 270.080, 18.000],
-  ["M9", 270.080, 24.000],
-  ["M9", 264.080, 18.000],
-  ["M9", 264.080, 24.000],
-  ["M9", 258.080, 18.000],
-  ["M9", 258.080, 24.000],
+  ["M9", 288.080, 18.000],
+  ["M9", 288.080, 24.000],
+  ["M9", 282.080, 18.000],
+  ["M9", 282.080, 24.000],
+  ["M9", 276.080, 18.000],
+  ["M9", 276.080, 24.000],
+  ["M9", 284.792, 114.000],
+  ["M9", 284.792, 120.000],
+  ["M9", 284.792, 126.000],
+  ["M9", 278.792, 114.000],
+  ["M9", 278.792, 120.000],
+  ["M9", 278.792, 126.000],
   ["M9", 272.792, 114.000],
   ["M9", 272.792, 120.000],
   ["M9", 272.792, 126.000],
-  ["M9", 266.792, 114.000],
-  ["M9", 266.792, 120.000],
-  ["M9", 266.792, 126.000],
-  ["M9", 260.792, 114.000],
-  ["M9", 260.792, 120.000],
-  ["M9", 260.792, 126.000],
-  ["M9", 317.192, 66.000],
-  ["M9", 317.192, 72.000],
-  ["M9", 317.192, 78.000],
-  ["M9", 311.192, 66.000],
-  ["M9", 311.192, 72.000],
-  ["M9", 311.192, 78.000],
-  ["M9", 305.192, 66.000],
-  ["M9", 305.192, 72.000],
-  ["M9", 305.192, 78.000],
-  ["M9", 317.192, 162.000],
-  ["M9", 317.192, 168.000],
-  ["M9", 317.192, 174.000],
-  ["M9", 311.192, 162.000],
-  ["M9", 311.192, 168.000],
-  ["M9", 311.192, 174.000],
-  ["M9", 305.192, 162.000],
-  ["M9", 305.192, 168.000],
-  ["M9", 305.192, 174.000],
-  ["M9", 366.080, 18.000],
-  ["M9", 366.080, 24.000],
-  ["M9", 360.080, 18.000],
-  ["M9", 360.080, 24.000],
-  ["M9", 354.080, 18.000],
-  ["M9", 354.080, 24.000],
-  ["M9", 365.192, 114.000],
-  ["M9", 365.192, 120.000],
-  ["M9", 365.192, 126.000],
-  ["M9", 359.192, 114.000],
-  ["M9", 359.192, 120.000],
-  ["M9", 359.192, 126.000],
-  ["M9", 353.192, 114.000],
-  ["M9", 353.192, 120.000],
-  ["M9", 353.192, 126.000]
+  ["M9", 335.192, 66.000],
+  ["M9", 335.192, 72.000],
+  ["M9", 335.192, 78.000],
+  ["M9", 329.192, 66.000],
+  ["M9", 329.192, 72.000],
+  ["M9", 329.192, 78.000],
+  ["M9", 323.192, 66.000],
+  ["M9", 323.192, 72.000],
+  ["M9", 323.192, 78.000],
+  ["M9", 335.192, 162.000],
+  ["M9", 335.192, 168.000],
+  ["M9", 335.192, 174.000],
+  ["M9", 329.192, 162.000],
+  ["M9", 329.192, 168.000],
+  ["M9", 329.192, 174.000],
+  ["M9", 323.192, 162.000],
+  ["M9", 323.192, 168.000],
+  ["M9", 323.192, 174.000],
+  ["M9", 384.080, 18.000],
+  ["M9", 384.080, 24.000],
+  ["M9", 378.080, 18.000],
+  ["M9", 378.080, 24.000],
+  ["M9", 372.080, 18.000],
+  ["M9", 372.080, 24.000],
+  ["M9", 383.192, 114.000],
+  ["M9", 383.192, 120.000],
+  ["M9", 383.192, 126.000],
+  ["M9", 377.192, 114.000],
+  ["M9", 377.192, 120.000],
+  ["M9", 377.192, 126.000],
+  ["M9", 371.192, 114.000],
+  ["M9", 371.192, 120.000],
+  ["M9", 371.192, 126.000]
 ]

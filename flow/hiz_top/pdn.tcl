@@ -238,8 +238,15 @@ foreach net_name {VDD VDD_SW VSS} {
 # bump has ground bumps on its four sides. A power bump over a slice feeds
 # VDD_SW and one elsewhere VDD. Each bump is fed into the M9 straps of its
 # net under its pad, at three points along each strap.
+# The drop analysis feeds each slice's current in at the middle of its pins
+# and the level-1 macros draw 40 mA in the south strip, so the drop follows
+# where the columns fall. With the first column 24 um from the west edge,
+# VSS read 10.5 mV at u_slice3 and 10.2 mV beside the level-1 macros; with
+# it at 40 um, the worst of the three nets reads 9.4 mV.
 set bump_pitch 48.0
 set bump_pad 16.0
+set bump_x0 40.0
+set bump_y0 24.0
 set straps {}
 foreach net_name {VDD VDD_SW VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -280,12 +287,12 @@ proc inside_die {x y} {
 set bumps {}
 set half [expr {$bump_pad / 2}]
 set die_box [$block getDieArea]
-set columns [expr {int(([ord::dbu_to_microns [$die_box xMax]] - $bump_pitch / 2 - $half) / $bump_pitch) + 1}]
-set rows [expr {int(([ord::dbu_to_microns [$die_box yMax]] - $bump_pitch / 2 - $half) / $bump_pitch) + 1}]
+set columns [expr {int(([ord::dbu_to_microns [$die_box xMax]] - $bump_x0 - $half) / $bump_pitch) + 1}]
+set rows [expr {int(([ord::dbu_to_microns [$die_box yMax]] - $bump_y0 - $half) / $bump_pitch) + 1}]
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $rows} {incr j} {
-    set x [expr {$bump_pitch / 2 + $i * $bump_pitch}]
-    set y [expr {$bump_pitch / 2 + $j * $bump_pitch}]
+    set x [expr {$bump_x0 + $i * $bump_pitch}]
+    set y [expr {$bump_y0 + $j * $bump_pitch}]
     if {![inside_die [expr {$x - $half}] [expr {$y - $half}]] || ![inside_die [expr {$x + $half}] [expr {$y + $half}]] ||
         ![inside_die [expr {$x - $half}] [expr {$y + $half}]] || ![inside_die [expr {$x + $half}] [expr {$y - $half}]]} {
       continue
