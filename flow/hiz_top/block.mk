@@ -108,7 +108,7 @@ CLEAN_DIRS += $(TOP)
 # Settings by stage after placement
 # From the tree on, every stage repairs and reports at the slow and fast corners.
 TOP_CORNERS = FAST_MACRO_LIB_FILES="$(LIB_DIR)/fakeregfile_128x64.lib $(SLICE_VIEW_FAST_LIB)"
-TOP_REPAIR = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=10
+TOP_REPAIR = SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=10
 TOP_CTS = CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
   CTS_BUFFERS="BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   CTS_ARGS="$(PNR_CTS_ARGS)"

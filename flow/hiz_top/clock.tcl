@@ -22,6 +22,22 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# Keep the clamps as they are
+# The power intent names one clamp gate on each slice output. Setup repair had
+# merged eight of them into wider gates (AND3, AO32), which still isolate but
+# are no clamp cells, so repair may neither remap nor resize them.
+set clamps 0
+foreach inst [$block getInsts] {
+  if {[string match {g_clamp*u_and} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr clamps
+  }
+}
+puts "clock: $clamps clamp gates kept"
+if {$clamps != 192} {
+  error "clock: found $clamps clamp gates, expected 192"
+}
+
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell $::env(MIN_BUF_CELL)
 

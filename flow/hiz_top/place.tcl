@@ -26,6 +26,81 @@ global_placement -timing_driven -density $density -skip_initial_place
 estimate_parasitics -placement
 puts "place: global placement done"
 
+# Put each clamp beside its slice pin
+# A buffer between a slice output and its clamp sits on VDD with its input
+# floating while VDD_SW is off, so the clamp stands at the pin, the net into
+# it is kept from repair, and the top buffers only the clamp's output.
+set block [ord::get_db_block]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set between {}
+foreach inst [$block getInsts] {
+  if {![string match {g_clamp*u_and} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+      lappend chain [$buffer getName]
+      set driver NULL
+      foreach input [$buffer getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set driver [net_driver [$input getNet]]
+        }
+      }
+    }
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "hiz_slice"} {
+      lappend between {*}$chain
+    }
+  }
+}
+puts "place: [llength $between] buffers between slice outputs and their clamps removed"
+if {[llength $between] > 0} {
+  remove_buffers {*}$between
+}
+set halo [ord::microns_to_dbu 2.5]
+set clamps 0
+foreach inst [$block getInsts] {
+  if {![string match {g_clamp*u_and} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] ne "hiz_slice"} {
+        continue
+      }
+      set pin [$other getBBox]
+      set slice [[$other getInst] getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      $inst setLocation $x [expr {[$slice yMin] - $halo - [[$inst getMaster] getHeight]}]
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr clamps
+    }
+  }
+}
+puts "place: $clamps clamps put beside their slice pins"
+if {$clamps != 192} {
+  error "place: found $clamps clamps at slice pins, expected 192"
+}
+
 # Repair slew, load and fanout, then legalize
 repair_design
 detailed_placement

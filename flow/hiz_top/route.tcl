@@ -115,6 +115,27 @@ detailed_route -output_drc $reports/route_drc.rpt \
 if {[count_markers $reports/route_drc.rpt] > 0} {
   detailed_route -output_drc $reports/route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
+# Route the nets of the last markers afresh
+# Two pins side by side at a level-1 macro can keep an end-of-line clash on
+# M5 through both passes, since each pass starts from the same wires. Their
+# nets are ripped up and routed again from new guides.
+if {[count_markers $reports/route_drc.rpt] > 0} {
+  set report [open $reports/route_drc.rpt]
+  set marker_nets [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+  close $report
+  global_route -start_incremental
+  foreach entry $marker_nets {
+    set net [[ord::get_db_block] findNet [string range $entry 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "route: [llength $marker_nets] nets of the last markers routed again"
+  detailed_route -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
   count_markers $reports/route_drc.rpt
 }
 
