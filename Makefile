@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/hiz_top/block.mk
 -include mk/own_checks.mk
 -include mk/macro_spacing.mk
+-include mk/upf.mk
 -include mk/timing_report.mk
 -include mk/unit_sizes.mk
 
