@@ -3,78 +3,548 @@ Integration notes
 
 These notes are for you if you place Sebastopol-HZ in a render back end. The
 block is delivered as the top level ``hiz_top`` with its four slice
-partitions already placed inside it.
+partitions already placed inside it. The top stays on VDD and keeps
+answering queries, and the slices sit on the switched supply VDD_SW, which
+your power manager may remove after a handshake.
 
 Hand-off views
 --------------
 
-``make`` builds every view from the checkout. They are written under
-``build/`` and are not kept in the repository.
+``make handoff`` collects the views of both levels from the final databases
+into ``build/handoff/``, which is not kept in the repository. It builds the
+layouts and their views first where they are missing or out of date, and it
+copies again only when a source or the commit has changed. Each file is named
+after its level (``hiz_top`` or ``hiz_slice``), corner (``slow``,
+``typical``, ``fast``) or mode (``func_on``, ``func_off``, ``scan_shift``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Built by
+     - Files
      - Note
-   * - GDS of ``hiz_top`` with the slices merged
-     - ``make signoff``
-     - layout
-   * - netlists of both levels
-     - ``make signoff``
+   * - GDS
+     - ``hiz_top.gds``, ``hiz_slice.gds``
+     - the top with the four slices merged, and the slice alone
+   * - Verilog netlists
+     - ``hiz_top.v``, ``hiz_slice.v``
      - after routing and scan stitching
-   * - SPEF of both levels
-     - ``make views-slice``, ``make views-top``
+   * - LEF
+     - ``hiz_top.lef``, ``hiz_slice.lef``
+     - abstracts with every used layer blocked over the outline
+   * - Liberty
+     - ``LEVEL_CORNER.lib``
+     - one file per corner, each written in a session of its own
+   * - SPEF
+     - ``LEVEL_CORNER.spef``
      - one file per corner
-   * - LEF and Liberty of ``hiz_top``
-     - ``make views-top``
-     - one Liberty file per corner, each written in a session of its own
-   * - SDC by mode
-     - ``constraints/``
-     - ``func_on``, ``func_off``, ``scan_shift``
+   * - SDC
+     - ``LEVEL_MODE.sdc``
+     - one self-contained file per mode
    * - UPF
-     - ``upf/hiz_top.upf``
+     - ``hiz_top.upf``
      - two domains, the switched supply, the clamps
+   * - Manifest
+     - ``MANIFEST``
+     - every file with its size in bytes, its SHA-256 and its source, and
+       the commit, marked ``-dirty`` when the checkout had changes
+
+The Liberty views are written from constraints with the core clock alone, no
+input driver and no derate, so that you apply your own. The top's views hold
+``scan_en`` at 0, so they time the functional mode alone. The memory macros
+have a typical view alone, which every corner reads. Note that the kit has
+one set of extraction rules, so the three SPEF files of a level hold the
+same parasitics.
+
+The SDC files are the committed mode constraints, read on the final layout
+with the slow corner's parasitics and written back by the timer. Every
+object is named in full, and each port budget refers to the clock pin of the
+register nearest the mean clock arrival. Times are in ps and capacitances in
+fF, as in the kit's libraries.
+
+``make check-handoff`` reads the folder back and fails on any mismatch. It
+compares the ports of each level's netlist, LEF and Liberty views bit by bit,
+looks up every object that the SDC files name and every net of the SPEF files
+in the netlist, and checks the size and checksum of every file against the
+manifest. It also checks that the top's GDS contains the slice cell as the
+slice's GDS has it, and that delays fall from the slow to the fast view.
+``make test-check-handoff`` damages copies of the folder and expects the
+check to fail on each.
 
 Outline and pins
 ----------------
 
-The outline is an L with its northeast quarter notched for the color cache.
-The footprint ports are on the west edge, and queries, results, the power
-handshake, clock, reset and scan are on the south edge. The notch edges have
-no pins, so you can abut the color cache there. Routing stays on M1 to M7;
-M8 and M9 carry the power grid and its bumps.
+The outline is an L of 393.552 um by 435.780 um with its northeast quarter
+notched for the color cache, from the corner at (196.776, 217.890) um. The
+footprint ports are on the west edge and every other signal port is on the
+south edge. The north edge, the east edge and the two notch edges have no
+pins, so you can abut the color cache there. The top routes on M1 to M7 and
+the slices on M1 to M6. M8 and M9 carry the power grid and its bumps.
+
+The final layout of run signoff_release_2 has 1,215 signal pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, layer
+     - Ports
+     - Pins
+     - Position along the edge (um)
+   * - west, M4
+     - ``fp0_data[543:0]``
+     - 544
+     - y 3.132 to 107.868
+   * - west, M4
+     - ``fp0_valid``, ``fp0_ready``
+     - 2
+     - y 58.140, 57.180
+   * - west, M4
+     - ``fp1_data[543:0]``
+     - 544
+     - y 109.980 to 213.180
+   * - west, M4
+     - ``fp1_valid``, ``fp1_ready``
+     - 2
+     - y 161.916, 161.820
+   * - south, M5
+     - ``scan_in[33:0]``
+     - 34
+     - x 3.132 to 373.788
+   * - south, M5
+     - ``scan_out[33:0]``
+     - 34
+     - x 41.340 to 335.868
+   * - south, M5
+     - ``scan_en``, ``clk``, ``scan_clk``, ``rst_n``
+     - 4
+     - x 69.756 to 74.748
+   * - south, M5
+     - ``qry_ready``
+     - 1
+     - x 83.388
+   * - south, M5
+     - ``res_bound[31:0]``, ``res_valid``, ``res_level[1:0]``
+     - 35
+     - x 111.612 to 132.156
+   * - south, M5
+     - ``qry_valid``, ``qry_level[1:0]``, ``qry_index[9:0]``
+     - 13
+     - x 136.956 to 146.844
+   * - south, M5
+     - ``pwr_ack``, ``pwr_req``
+     - 2
+     - x 190.908, 191.004
+
+That makes 1,092 pins on the west edge and 123 on the south edge. The
+supply pins are the M9 straps of the top's grid, 1.9 um wide on a 6 um
+pitch, inside the outline: 65 shapes of VDD, 61 of VDD_SW and 122 of VSS.
+
+Port budgets
+------------
+
+The constraints of each mode set these external delays in ps, against
+``core_clk`` in ``func_on`` and ``func_off`` and against ``scan_clk`` in
+``scan_shift``. Every minimum is 0. Each input is driven by a ``BUFx2`` and
+each output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - ``func_on``, max
+     - ``func_off``, max
+     - ``scan_shift``, max
+   * - ``fp0_valid``, ``fp0_data``, ``fp1_valid``, ``fp1_data``
+     - in
+     - 420
+     - 420
+     - 420
+   * - ``fp0_ready``, ``fp1_ready``
+     - out
+     - 470
+     - 470
+     - 470
+   * - ``qry_valid``, ``qry_level``, ``qry_index``
+     - in
+     - 520
+     - 520
+     - 520
+   * - ``qry_ready``
+     - out
+     - 470
+     - 470
+     - 470
+   * - ``res_valid``, ``res_level``, ``res_bound``
+     - out
+     - 470
+     - 470
+     - 470
+   * - ``pwr_req``
+     - in
+     - 380
+     - 380
+     - 380
+   * - ``pwr_ack``
+     - out
+     - 380
+     - 380
+     - 380
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 377.3
+     - 377.3
+     - 4,000
+   * - ``scan_out``
+     - out
+     - 377.3
+     - 377.3
+     - 4,000
+
+The scan budgets are 40% of the mode's clock period, since the tester
+launches and samples 40% of a period from its own edge. The two ready
+outputs take the result port's 470 ps, because the producer registers them
+at its own pins. ``rst_n`` has no clocked budget: its path to the reset
+synchronizer is bounded to 943.3 ps in every mode, with no hold check. In
+the functional modes ``scan_en`` and ``scan_clk`` are held at 0, and in
+``scan_shift`` ``scan_en`` is held at 1 and ``clk`` at 0. In ``func_off``
+the clamps and the slice reset are also held at their off values.
 
 Clocks and reset
 ----------------
 
-Drive ``clk`` at 1.06 GHz and ``scan_clk`` at up to 100 MHz for shift. The
-clocks are asynchronous to each other and must never run together while
-``scan_en`` changes. Hold ``rst_n`` low for at least 8 cycles of a running
-``clk``; it may be asserted at any time and is released inside the block
-through a two-stage synchronizer.
+Drive ``clk`` at 1.06 GHz (943.3 ps) and ``scan_clk`` at up to 100 MHz for
+shift. The clocks are asynchronous to each other and must never run
+together while ``scan_en`` changes. Hold ``rst_n`` low for at least 8
+cycles of a running ``clk``. It may be asserted at any time and is released
+inside the block through a two-stage synchronizer.
 
-Power sequence
---------------
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-VDD must stay on whenever the block is used. VDD_SW may be removed only
-while ``pwr_ack`` is high after your ``pwr_req`` rose, and must be stable
-before you lower ``pwr_req``. The interface specification gives the cycle
-counts; a power-up takes 267 cycles from ``pwr_req`` low to ``pwr_ack`` low.
-Queries keep being answered while the slices are off, at block or tile
-resolution.
+The insertion delay and skew of each clock, at each level alone and flat
+across both, are in the run record "Worst endpoints by class and clock
+insertion delay" (run timing_endpoints_1).
 
-Power grid
-----------
+.. list-table::
+   :header-rows: 1
 
-Bumps stand at 48 um pitch with VDD and VDD_SW interleaved, VDD_SW over the
-slices and VDD over the top. VSS is shared. The static drop budget inside
-the block is 1.6% at the top and 0.8% in the slices at the workload's power.
+   * - Level
+     - Clock
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - ``hiz_slice``
+     - ``core_clk``
+     - slow
+     - see run
+     - see run
+   * - ``hiz_slice``
+     - ``core_clk``
+     - fast
+     - see run
+     - see run
+   * - ``hiz_slice``
+     - ``scan_clk``
+     - slow
+     - see run
+     - see run
+   * - ``hiz_slice``
+     - ``scan_clk``
+     - fast
+     - see run
+     - see run
+   * - ``hiz_top``
+     - ``core_clk``
+     - slow
+     - see run
+     - see run
+   * - ``hiz_top``
+     - ``core_clk``
+     - fast
+     - see run
+     - see run
+   * - ``hiz_top``
+     - ``scan_clk``
+     - slow
+     - see run
+     - see run
+   * - ``hiz_top``
+     - ``scan_clk``
+     - fast
+     - see run
+     - see run
+   * - flat
+     - ``core_clk``
+     - slow
+     - see run
+     - see run
+   * - flat
+     - ``core_clk``
+     - fast
+     - see run
+     - see run
+   * - flat
+     - ``scan_clk``
+     - slow
+     - see run
+     - see run
+   * - flat
+     - ``scan_clk``
+     - fast
+     - see run
+     - see run
 
 Test
 ----
 
-The block has 34 scan chains: ``scan_in[9:0]`` and ``scan_out[9:0]`` run
-through the top, and chains 10 to 33 run through the slices, six a slice.
-Hold ``scan_en`` high for shift and low for capture and for function.
-``scan_out`` is low whenever ``scan_en`` is low.
+The block has 34 scan chains. Chains 0 to 9 run through the top and chains
+10+6s to 15+6s through slice s. Hold ``scan_en`` high for shift and low for
+capture and for function. ``scan_out`` is low whenever ``scan_en`` is low.
+The scan shift simulation of run signoff_release_2 shifted a pattern through
+every chain of the final netlists and found these lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flops per chain
+   * - 0, 1, 3, 5, 6, 8
+     - ``hiz_top``
+     - 695
+   * - 2, 4, 7, 9
+     - ``hiz_top``
+     - 696
+   * - 10+6s to 14+6s
+     - slice s
+     - 667
+   * - 15+6s
+     - slice s
+     - 668
+
+That is 6,954 scan flops in the top and 4,003 in each slice, so a full
+load takes 696 cycles of ``scan_clk``. Note that a chain of odd length
+delivers its pattern inverted, as the interface specification says under
+Clamps and scan.
+
+Power grid and bumps
+--------------------
+
+Each rail has its own grid. Bumps stand on a 48 um grid with 16 um pads,
+the first column 40 um from the west edge and the first row 24 um from the
+south edge. Power and ground bumps alternate, so every power bump has
+ground bumps on its four sides. A power bump over a slice is VDD_SW and
+any other is VDD. Each bump feeds the M9 straps of its net under its pad,
+at three points along each strap. The map below is the one that the flow's
+grid step writes (``bumps.csv`` in the top's build folder) at commit
+1d084b4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Where
+     - Current at the workload
+   * - VDD
+     - 12
+     - 10 over the southwest quadrant (x 40 to 184 um, y 24 to 216 um) and
+       2 in the top's strip under slices 2 and 3 (x 232 and 328 um, y 24 um)
+     - 101 mA, 8.4 mA a bump
+   * - VDD_SW
+     - 14
+     - 8 over slices 0 and 1 (x 40 to 184 um, y 264 to 408 um) and 6 over
+       slices 2 and 3 (x 232 to 376 um, y 72 to 168 um)
+     - 317 mA, 22.7 mA a bump
+   * - VSS
+     - 26
+     - between the power bumps over the whole outline
+     - 418 mA, 16.1 mA a bump
+
+Run signoff_release_2 gives 50.0 mW for each slice and 263.4 mW for the
+block with its four slices at the sustained full-rate workload. The
+currents above are these powers at 0.63 V, with the slices' 200.0 mW on
+VDD_SW and the remaining 63.4 mW on VDD. These figures rest on the
+typical-only models of the two memory macros and on the specification's
+estimates of their power (1.8 mW a leaf bank, 1.2 mW a level-1 macro), so
+they are estimates.
+
+The static drop limit is 3% at 1.25 times the workload's power, which is
+2.4% at the workload's power. The block shares it as 1.6% (10.1 mV) at the
+top and 0.8% (5.0 mV) in the slices, because on VDD_SW the slice's drop
+adds to the top's. Both are measured from the bumps, each taken as an ideal
+source at its nominal voltage. Your package, bumps and chip grid drop is
+therefore added on top of the block's drop, and your own budget must leave
+room for it. Run signoff_release_2 read 1.23% on VDD, 1.22% on VDD_SW and
+1.50% on VSS at the top, and 0.29% on VDD_SW and 0.27% on VSS in the slice.
+These drops are estimates for the same reason as the power, and they were
+read with the bumps' first column at 24 um, before commit 1d084b4 moved it
+to 40 um. The sign-off has not been run again on the new map.
+
+Power sequence
+--------------
+
+VDD must stay on whenever the block is used. ``pwr_req`` and ``pwr_ack``
+form a four-phase handshake. You may remove VDD_SW only while ``pwr_ack``
+is high after your ``pwr_req`` rose, and it must be stable again before you
+lower ``pwr_req``. The block sets no minimum time off. It acts on the level
+of ``pwr_req`` only in its on and off states, so a request that changes in
+mid-sequence is served when the sequence ends. The domains, the supply
+states and the clamps are described in the document "Power intent".
+
+The cycle counts below were measured at the ports and inside on the final
+netlists of run signoff_release_2, in run power_down_2. Cycle r is the
+cycle in which ``pwr_req`` is first high and u the cycle in which it is
+first low. The normal case has random traffic ahead of the request. The
+worst case has both ports offering a tile every cycle, all into one slice,
+so that its input queue stays full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What you see
+     - Specification
+     - Normal
+     - Worst case
+   * - request
+     - ``pwr_req`` high
+     - r
+     - r
+     - r
+   * - ports closed
+     - ``fp0_ready`` and ``fp1_ready`` low
+     - r+1
+     - r+1
+     - r+1
+   * - drain done (d)
+     - every accepted tile has landed in level 1 and level 2
+     - r+14 at most
+     - r+11
+     - r+15
+   * - clamps closed
+     - every slice output held low
+     - d+1
+     - r+12
+     - r+16
+   * - slice clock off
+     - slice clock gates off
+     - d+2
+     - r+13
+     - r+17
+   * - slice reset
+     - slice reset asserted
+     - d+3
+     - r+14
+     - r+18
+   * - acknowledge
+     - ``pwr_ack`` high, VDD_SW may be removed
+     - d+4
+     - r+15
+     - r+19
+   * - supply off and on
+     - your power manager
+     - while ``pwr_ack`` is high
+     - 64 cycles off in the testbench
+     - 64 cycles off
+   * - release
+     - ``pwr_req`` low
+     - u
+     - u
+     - u
+   * - wake
+     - slice clock gates on, slice reset held for 8 slice clock edges
+     - u+1
+     - u+1
+     - u+1
+   * - open
+     - slice reset released, clamps open
+     - u+9
+     - u+9
+     - u+9
+   * - refill
+     - 256 refill beats into each slice
+     - u+10 to u+266
+     - beats at the slice pins u+12 to u+267
+     - u+12 to u+267
+   * - done
+     - ``pwr_ack`` low
+     - u+267
+     - u+267
+     - u+267
+   * - ports open
+     - ``fp0_ready`` and ``fp1_ready`` high
+     - u+268
+     - u+268
+     - u+268
+
+Allow 19 cycles from ``pwr_req`` high to ``pwr_ack`` high. Under the
+one-slice stream of run power_down_2 the drain took 15 cycles, one more
+than the interface specification gives, and the later steps kept their
+distances from d. Under the row-major stream at two tiles a cycle it took
+12 and 13 cycles. A power-up always takes 267 cycles from ``pwr_req`` low
+to ``pwr_ack`` low.
+
+Queries are answered in every phase, and ``qry_ready`` stayed high
+throughout. The footprint ports are not ready from r+1 until u+268, and a
+footprint that you present in that time waits at the port. Run power_down_2
+counted the answers of each phase by the cycle in which the query read the
+levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+     - Footprints
+     - Tile query, ``res_level``
+     - Block, bin
+   * - on
+     - before r and from u+268
+     - accepted
+     - 0 (1342 answers)
+     - 1 (341), 2 (651)
+   * - drain
+     - r+1 to d
+     - not ready
+     - 0 (14)
+     - 1 (15), 2 (33)
+   * - clamp to acknowledge
+     - d+1 to d+3
+     - not ready
+     - 0 (6)
+     - 1 (1), 2 (8)
+   * - off
+     - d+4 to u
+     - not ready
+     - 0 (89)
+     - 1 (91), 2 (176)
+   * - wake
+     - u+1 to u+9
+     - not ready
+     - 0 (12)
+     - 1 (8), 2 (28)
+   * - refill
+     - u+10 to u+267
+     - not ready
+     - 0 (142) or 1 (154)
+     - 1 (302), 2 (635)
+
+Level 1 stays in the top, so tile queries get tile bounds while the slices
+are off. During the refill a tile query that meets the refill's read of
+level 1 is answered from its block, with ``res_level`` 1, as the interface
+specification describes under Queries.
+
+Open tool items
+---------------
+
+The top is not signed off. Its DRC stands open on a ``tool:`` row for rule
+M4.S.2 in ``signoff/pending``, and the slice has the same row. The sign-off
+draws each kit macro's abstract into the layout and marks the 24 nm gap
+between a macro's signal pin and its own M4 supply rail, where no shape of
+the design takes part (656 markers in the sampled windows of the top in run
+signoff_release_2). The project's own check ``make check-macro-spacing``
+stands in. It runs the kit's deck around every macro with and without the
+design's shapes, and it finds no marker that the design adds at either
+level.

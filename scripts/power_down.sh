@@ -96,6 +96,65 @@ awk -v slices=4 '
   }' "$work/top_flops.txt" "$work/slice_flops.txt" "$work/slice_valid_nets.txt" "$work/slice_banks.txt" \
   > "$work/power_down.svh"
 
+# List the cells that show each step of the power sequence
+awk '/^ *AND[A-Za-z0-9_]* \\g_clamp\[[0-9]+\]\.u_clamp\.g_bit\[[0-9]+\]\.u_and / { print $2 }' "$top_netlist" \
+  > "$work/clamps.txt"
+awk '/^ *ICG[A-Za-z0-9_]* \\g_gate\[[0-9]+\]\.u_gate\.u_gate / { print $2 }' "$top_netlist" > "$work/slice_gates.txt"
+grep -E '^\\(update_valid|u_level2\.hold_valid|g_link\[[0-9]+\]\.u_link\.credits)\[' "$work/top_flops.txt" \
+  > "$work/sequence_flops.txt" || true
+clamps=$(wc -l < "$work/clamps.txt")
+gates=$(wc -l < "$work/slice_gates.txt")
+updates=$(grep -c '^\\update_valid\[' "$work/sequence_flops.txt" || true)
+holds=$(grep -c 'hold_valid\[' "$work/sequence_flops.txt" || true)
+credits=$(grep -c 'credits\[' "$work/sequence_flops.txt" || true)
+if [ "$clamps" -eq 0 ] || [ "$gates" -ne 4 ] || [ "$updates" -ne 4 ] || [ "$holds" -ne 4 ] || [ "$credits" -ne 12 ]; then
+  echo "power-down: FAIL, the sequence probes are incomplete: $clamps clamps, $gates slice clock gates," \
+    "$updates update, $holds hold and $credits credit flops (want 4, 4, 4 and 12)"
+  exit 1
+fi
+echo "power-down: sequence probes on $clamps clamp enables, $gates slice clock gates and the update, hold and credit flops"
+
+# Write the probe functions of the power sequence
+# A flop's state is the inverse of its QN pin.
+awk '
+  FILENAME ~ /\/clamps\.txt$/ { clamp[clamp_count++] = $1; next }
+  FILENAME ~ /\/slice_gates\.txt$/ { gate[gate_count++] = $1; next }
+  {
+    split($1, field, /[\[\]]/)
+    if ($1 ~ /^\\update_valid/) update[field[2]] = $1
+    else if ($1 ~ /hold_valid/) hold[field[2]] = $1
+    else credit[field[2], field[4]] = $1
+  }
+  END {
+    printf "\nlocalparam int CLAMPS = %d;\n\n", clamp_count
+    printf "function automatic void read_clamp_enables(output int open, output int closed);\n"
+    printf "  open = 0;\n  closed = 0;\n"
+    for (i = 0; i < clamp_count; i++) {
+      printf "  open += (dut.%s .B === 1%sb1);\n", clamp[i], "\047"
+      printf "  closed += (dut.%s .B === 1%sb0);\n", clamp[i], "\047"
+    }
+    printf "endfunction\n\n"
+    printf "function automatic logic [3:0] slice_gate_enables();\n  logic [3:0] enables;\n"
+    for (i = 0; i < gate_count; i++) {
+      split(gate[i], field, /[\[\]]/)
+      printf "  enables[%d] = dut.%s .ENA;\n", field[2], gate[i]
+    }
+    printf "  return enables;\nendfunction\n\n"
+    printf "function automatic logic [3:0] update_valid_flops();\n  logic [3:0] values;\n"
+    for (s = 0; s < 4; s++)
+      printf "  values[%d] = ~dut.%s .QN;\n", s, update[s]
+    printf "  return values;\nendfunction\n\n"
+    printf "function automatic logic [3:0] hold_valid_flops();\n  logic [3:0] values;\n"
+    for (s = 0; s < 4; s++)
+      printf "  values[%d] = ~dut.%s .QN;\n", s, hold[s]
+    printf "  return values;\nendfunction\n\n"
+    printf "function automatic logic [3:0][2:0] link_credits();\n  logic [3:0][2:0] values;\n"
+    for (s = 0; s < 4; s++)
+      for (b = 0; b < 3; b++)
+        printf "  values[%d][%d] = ~dut.%s .QN;\n", s, b, credit[s, b]
+    printf "  return values;\nendfunction\n"
+  }' "$work/clamps.txt" "$work/slice_gates.txt" "$work/sequence_flops.txt" >> "$work/power_down.svh"
+
 # Write the source list
 root=$(cd "$(dirname "$0")/.." && pwd)
 {

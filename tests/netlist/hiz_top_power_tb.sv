@@ -11,8 +11,13 @@ module hiz_top_power_tb;
   localparam int WINDOW = 24;
   localparam int OFF_CYCLES = 64;
   localparam int ACK_LIMIT = 40;
+  localparam int DRAIN_LIMIT = 14;
   localparam int WAKE_LIMIT = 300;
   localparam int QUIET_CYCLES = 40;
+  localparam int WORST_TRIALS = 6;
+  localparam int STREAM_TILES = 40;
+  localparam int STREAM_CYCLES = 20;
+  localparam int PHASES = 6;
   localparam bit [31:0] CLEAR_PAIR = 32'h9000_7000;
 
   logic clk = 1'b0;
@@ -71,6 +76,8 @@ module hiz_top_power_tb;
     bit exact;
   } query_entry;
 
+  typedef enum int {PHASE_ON, PHASE_DRAIN, PHASE_CLOSING, PHASE_OFF, PHASE_WAKE, PHASE_REFILL} power_phase_t;
+
   hiz_model model;
   hiz_random rng;
   int seed;
@@ -100,6 +107,44 @@ module hiz_top_power_tb;
   logic [TOP_FLOPS-1:0] top_flops;
   logic [TOP_FLOPS-1:0] known_flops;
   logic [72:0] known_outputs;
+
+  // Power sequence steps, each the first cycle in which it is seen, or -1
+  string sequence_name = "normal";
+  bit tallying = 1'b0;
+  bit going_down = 1'b0;
+  bit powered_off = 1'b0;
+  bit coming_up = 1'b0;
+  int request_cycle;
+  int release_cycle;
+  int ports_closed_cycle;
+  int drain_done_cycle;
+  int last_update_cycle;
+  int clamps_closed_cycle;
+  int gates_off_cycle;
+  int reset_on_cycle;
+  int ack_high_cycle;
+  int gates_on_cycle;
+  int reset_off_cycle;
+  int clamps_open_cycle;
+  int ack_low_cycle;
+  int first_refill_cycle;
+  int last_refill_cycle;
+  int refill_beats [4];
+  int held_edges [4];
+  int slice_edge_cycle [4] = '{-1, -1, -1, -1};
+  int updates_landed = 0;
+  int ready_in_sequence = 0;
+  int spec_differences = 0;
+  int longest_drain = -1;
+  int longest_acknowledge;
+  string longest_name;
+  power_phase_t power_phase = PHASE_ON;
+  power_phase_t phase_history [64];
+  int phase_cycles [PHASES];
+  int phase_ready [PHASES][2];
+  int phase_tiles [PHASES];
+  int phase_query_closed [PHASES];
+  int phase_answers [PHASES][3][3];
 
   wire [72:0] outputs = {fp0_ready, fp1_ready, qry_ready, res_valid, res_level, res_bound, pwr_ack, scan_out};
   wire [4:0] control_outputs = {fp0_ready, fp1_ready, qry_ready, res_valid, pwr_ack};
@@ -198,6 +243,7 @@ module hiz_top_power_tb;
                      query.index, answered));
       return;
     end
+    phase_answers[phase_history[(query.cycle + 1) % 64]][level][answered]++;
     case (answered)
       0: entry = query.index;
       1: entry = (level == 0) ? block_of_tile(query.index) : (query.index & 31);
@@ -238,12 +284,297 @@ module hiz_top_power_tb;
     end
   endfunction
 
+  // Slice clock edges, each marked with the cycle that it ends
+  for (genvar s = 0; s < 4; s++) begin : g_edge
+    wire slice_clock = (s == 0) ? dut.u_slice0.clk : (s == 1) ? dut.u_slice1.clk :
+                       (s == 2) ? dut.u_slice2.clk : dut.u_slice3.clk;
+    wire slice_reset_n = (s == 0) ? dut.u_slice0.rst_n : (s == 1) ? dut.u_slice1.rst_n :
+                         (s == 2) ? dut.u_slice2.rst_n : dut.u_slice3.rst_n;
+    always @(posedge slice_clock) begin
+      slice_edge_cycle[s] = cycle;
+      if (coming_up && (slice_reset_n === 1'b0))
+        held_edges[s]++;
+    end
+  end
+
+  function automatic int last_slice_edge();
+    int last;
+    last = -1;
+    for (int s = 0; s < 4; s++)
+      if (slice_edge_cycle[s] > last)
+        last = slice_edge_cycle[s];
+    return last;
+  endfunction
+
+  // Print a step with its cycle and its distance from the pwr_req edge
+  function automatic void report_step(int reference, string reference_name, string text);
+    $display("power-down: %s, cycle %0d, %s+%0d: %s", sequence_name, cycle, reference_name, cycle - reference, text);
+  endfunction
+
+  // Compare a step with the power handshake table of the interface specification
+  function automatic string against_table(int expected, int base, string base_name);
+    if (cycle == expected)
+      return $sformatf(", as specified (%s+%0d)", base_name, expected - base);
+    spec_differences++;
+    return $sformatf(", differs: the specification gives %s+%0d", base_name, expected - base);
+  endfunction
+
+  function automatic void start_down();
+    logic [3:0][2:0] credits;
+    going_down = 1'b1;
+    request_cycle = cycle;
+    ports_closed_cycle = -1;
+    drain_done_cycle = -1;
+    last_update_cycle = -1;
+    clamps_closed_cycle = -1;
+    gates_off_cycle = -1;
+    reset_on_cycle = -1;
+    ack_high_cycle = -1;
+    ready_in_sequence = 0;
+    credits = link_credits();
+    report_step(request_cycle, "r", $sformatf("pwr_req sampled high (r), slice credits in use %0d %0d %0d %0d of 4",
+                4 - int'(credits[0]), 4 - int'(credits[1]), 4 - int'(credits[2]), 4 - int'(credits[3])));
+  endfunction
+
+  function automatic void start_up();
+    coming_up = 1'b1;
+    release_cycle = cycle;
+    gates_on_cycle = -1;
+    reset_off_cycle = -1;
+    clamps_open_cycle = -1;
+    ack_low_cycle = -1;
+    first_refill_cycle = -1;
+    last_refill_cycle = -1;
+    for (int s = 0; s < 4; s++) begin
+      refill_beats[s] = 0;
+      held_edges[s] = 0;
+    end
+    report_step(release_cycle, "u", $sformatf("pwr_req sampled low (u), %0d cycles after pwr_ack rose", cycle - ack_high_cycle));
+  endfunction
+
+  // Steps from pwr_req high to pwr_ack high
+  // The drain is done in the first cycle in which every accepted tile has given its update and no update waits
+  // in the top's update or level-2 holding registers.
+  function automatic void track_down(int open_clamps, int closed_clamps, logic [3:0] gates, logic [3:0] resets,
+                                     logic [3:0] landing, logic [3:0] holding);
+    logic [3:0] leaving;
+    int last_edge;
+    leaving = {dut.u_slice3.upd_valid, dut.u_slice2.upd_valid, dut.u_slice1.upd_valid, dut.u_slice0.upd_valid};
+    if ((fp0_ready === 1'b1) || (fp1_ready === 1'b1))
+      ready_in_sequence++;
+    else if (ports_closed_cycle < 0) begin
+      ports_closed_cycle = cycle;
+      report_step(request_cycle, "r", {"footprint ports not ready", against_table(request_cycle + 1, request_cycle, "r")});
+    end
+    if ((drain_done_cycle < 0) && (leaving !== 4'b0000))
+      last_update_cycle = cycle;
+    if ((drain_done_cycle < 0) && (updates_landed == tiles_accepted) && (landing === 4'b0000) && (holding === 4'b0000)) begin
+      drain_done_cycle = cycle;
+      if (cycle - request_cycle > DRAIN_LIMIT)
+        spec_differences++;
+      report_step(request_cycle, "r", $sformatf("drain done (d), all %0d accepted tiles landed in level 1 and level 2, the last update left its slice in cycle %0d (r+%0d)%s",
+                  tiles_accepted, last_update_cycle, last_update_cycle - request_cycle,
+                  (cycle - request_cycle > DRAIN_LIMIT) ? $sformatf(", differs: the specification gives at most r+%0d", DRAIN_LIMIT) :
+                                                          $sformatf(", within the specification's r+%0d", DRAIN_LIMIT)));
+    end
+    if ((clamps_closed_cycle < 0) && (closed_clamps == CLAMPS)) begin
+      clamps_closed_cycle = cycle;
+      report_step(request_cycle, "r", {$sformatf("clamps closed, all %0d clamp enables low", CLAMPS),
+                  against_table(drain_done_cycle + 1, drain_done_cycle, "d")});
+    end
+    if ((gates_off_cycle < 0) && (gates === 4'b0000)) begin
+      gates_off_cycle = cycle;
+      report_step(request_cycle, "r", {$sformatf("slice clock gates off, every gate enable low, last slice clock edge ended cycle %0d",
+                  last_slice_edge()), against_table(drain_done_cycle + 2, drain_done_cycle, "d")});
+    end
+    if ((reset_on_cycle < 0) && (resets === 4'b0000)) begin
+      reset_on_cycle = cycle;
+      report_step(request_cycle, "r", {"slice reset asserted, every slice rst_n low", against_table(drain_done_cycle + 3, drain_done_cycle, "d")});
+    end
+    if (pwr_ack === 1'b1) begin
+      ack_high_cycle = cycle;
+      report_step(request_cycle, "r", {"pwr_ack high, VDD_SW may be removed", against_table(drain_done_cycle + 4, drain_done_cycle, "d")});
+      last_edge = last_slice_edge();
+      if ((gates_off_cycle >= 0) && (last_edge >= gates_off_cycle)) begin
+        spec_differences++;
+        report_step(request_cycle, "r", $sformatf("differs: a slice clock edge ended cycle %0d, after the gates were off", last_edge));
+      end
+      if ((ports_closed_cycle < 0) || (drain_done_cycle < 0) || (clamps_closed_cycle < 0) || (gates_off_cycle < 0) ||
+          (reset_on_cycle < 0))
+        fail($sformatf("pwr_ack rose before every step was seen: ports %0d, drain %0d, clamps %0d, gates %0d, slice reset %0d",
+                       ports_closed_cycle, drain_done_cycle, clamps_closed_cycle, gates_off_cycle, reset_on_cycle));
+      if (ready_in_sequence > 0) begin
+        spec_differences++;
+        report_step(request_cycle, "r", $sformatf("differs: a footprint port was ready in %0d cycles after r", ready_in_sequence));
+      end
+      if (drain_done_cycle - request_cycle > longest_drain) begin
+        longest_drain = drain_done_cycle - request_cycle;
+        longest_acknowledge = ack_high_cycle - request_cycle;
+        longest_name = sequence_name;
+      end
+      going_down = 1'b0;
+      powered_off = 1'b1;
+    end
+  endfunction
+
+  // Steps from pwr_req low to the footprint ports ready
+  function automatic void track_up(int open_clamps, int closed_clamps, logic [3:0] gates, logic [3:0] resets);
+    for (int s = 0; s < 4; s++) begin
+      logic valid;
+      logic [1:0] kind;
+      case (s)
+        0: begin valid = dut.u_slice0.pkt_valid; kind = dut.u_slice0.pkt_data[281:280]; end
+        1: begin valid = dut.u_slice1.pkt_valid; kind = dut.u_slice1.pkt_data[281:280]; end
+        2: begin valid = dut.u_slice2.pkt_valid; kind = dut.u_slice2.pkt_data[281:280]; end
+        default: begin valid = dut.u_slice3.pkt_valid; kind = dut.u_slice3.pkt_data[281:280]; end
+      endcase
+      if ((valid === 1'b1) && (kind === 2'd2)) begin
+        refill_beats[s]++;
+        if (first_refill_cycle < 0) begin
+          first_refill_cycle = cycle;
+          report_step(release_cycle, "u", "first refill beat at the slice pins");
+        end
+        last_refill_cycle = cycle;
+      end
+    end
+    if ((ack_low_cycle < 0) && ((fp0_ready === 1'b1) || (fp1_ready === 1'b1)))
+      ready_in_sequence++;
+    if ((gates_on_cycle < 0) && (gates === 4'b1111)) begin
+      gates_on_cycle = cycle;
+      report_step(release_cycle, "u", {"slice clock gates on, slice reset held", against_table(release_cycle + 1, release_cycle, "u")});
+    end
+    if ((reset_off_cycle < 0) && (resets === 4'b1111)) begin
+      reset_off_cycle = cycle;
+      report_step(release_cycle, "u", {$sformatf("slice reset released after %0d %0d %0d %0d slice clock edges",
+                  held_edges[0], held_edges[1], held_edges[2], held_edges[3]), against_table(release_cycle + 9, release_cycle, "u")});
+      for (int s = 0; s < 4; s++)
+        if (held_edges[s] != 8) begin
+          spec_differences++;
+          report_step(release_cycle, "u", $sformatf("differs: the specification holds the slice reset for 8 slice clock edges, slice %0d had %0d",
+                      s, held_edges[s]));
+        end
+    end
+    if ((clamps_open_cycle < 0) && (open_clamps == CLAMPS)) begin
+      clamps_open_cycle = cycle;
+      report_step(release_cycle, "u", {$sformatf("clamps open, all %0d clamp enables high", CLAMPS), against_table(release_cycle + 9, release_cycle, "u")});
+    end
+    if ((ack_low_cycle < 0) && (pwr_ack === 1'b0)) begin
+      ack_low_cycle = cycle;
+      report_step(release_cycle, "u", {"pwr_ack low", against_table(release_cycle + 267, release_cycle, "u")});
+    end else if ((ack_low_cycle >= 0) && ((fp0_ready === 1'b1) || (fp1_ready === 1'b1))) begin
+      report_step(release_cycle, "u", {"footprint ports ready", against_table(ack_low_cycle + 1, release_cycle, "u")});
+      report_step(release_cycle, "u", $sformatf("refill done: %0d %0d %0d %0d beats into the slices from cycle %0d (u+%0d) to cycle %0d (u+%0d)",
+                  refill_beats[0], refill_beats[1], refill_beats[2], refill_beats[3], first_refill_cycle,
+                  first_refill_cycle - release_cycle, last_refill_cycle, last_refill_cycle - release_cycle));
+      for (int s = 0; s < 4; s++)
+        if (refill_beats[s] != TILES / 4) begin
+          spec_differences++;
+          report_step(release_cycle, "u", $sformatf("differs: slice %0d took %0d refill beats, one per tile would be %0d", s,
+                      refill_beats[s], TILES / 4));
+        end
+      if (ready_in_sequence > 0) begin
+        spec_differences++;
+        report_step(release_cycle, "u", $sformatf("differs: a footprint port was ready in %0d cycles before pwr_ack fell",
+                    ready_in_sequence));
+      end
+      if ((gates_on_cycle < 0) || (reset_off_cycle < 0) || (clamps_open_cycle < 0) || (first_refill_cycle < 0))
+        fail($sformatf("the ports opened before every step was seen: gates %0d, slice reset %0d, clamps %0d, refill %0d",
+                       gates_on_cycle, reset_off_cycle, clamps_open_cycle, first_refill_cycle));
+      coming_up = 1'b0;
+      powered_off = 1'b0;
+    end
+  endfunction
+
+  // Follow the power sequence at the ports and inside
+  function automatic void track_sequence();
+    int open_clamps;
+    int closed_clamps;
+    logic [3:0] gates;
+    logic [3:0] resets;
+    logic [3:0] landing;
+    logic [3:0] holding;
+    read_clamp_enables(open_clamps, closed_clamps);
+    gates = slice_gate_enables();
+    resets = {dut.u_slice3.rst_n, dut.u_slice2.rst_n, dut.u_slice1.rst_n, dut.u_slice0.rst_n};
+    landing = update_valid_flops();
+    holding = hold_valid_flops();
+
+    if ((pwr_req === 1'b1) && !going_down && !powered_off)
+      start_down();
+    else if (going_down && (cycle > request_cycle))
+      track_down(open_clamps, closed_clamps, gates, resets, landing, holding);
+    if ((pwr_req === 1'b0) && powered_off && !coming_up)
+      start_up();
+    else if (coming_up && (cycle > release_cycle))
+      track_up(open_clamps, closed_clamps, gates, resets);
+    for (int s = 0; s < 4; s++)
+      updates_landed += (landing[s] === 1'b1);
+
+    // Name the phase of this cycle
+    if (going_down)
+      power_phase = (cycle == request_cycle) ? PHASE_ON :
+                    ((drain_done_cycle < 0) || (drain_done_cycle == cycle)) ? PHASE_DRAIN : PHASE_CLOSING;
+    else if (coming_up)
+      power_phase = (cycle == release_cycle) ? PHASE_OFF :
+                    ((clamps_open_cycle < 0) || (clamps_open_cycle == cycle)) ? PHASE_WAKE : PHASE_REFILL;
+    else if (powered_off)
+      power_phase = PHASE_OFF;
+    else
+      power_phase = PHASE_ON;
+    phase_history[cycle % 64] = power_phase;
+    if (tallying) begin
+      phase_cycles[power_phase]++;
+      phase_ready[power_phase][0] += (fp0_ready === 1'b1);
+      phase_ready[power_phase][1] += (fp1_ready === 1'b1);
+      phase_query_closed[power_phase] += (qry_ready !== 1'b1);
+    end
+  endfunction
+
+  function automatic string phase_name(int phase);
+    case (phase)
+      PHASE_ON: return "on";
+      PHASE_DRAIN: return "drain";
+      PHASE_CLOSING: return "clamp to acknowledge";
+      PHASE_OFF: return "off";
+      PHASE_WAKE: return "wake";
+      default: return "refill";
+    endcase
+  endfunction
+
+  // Print what footprints and queries saw in each phase
+  // Queries are counted by the phase of the cycle in which they read the levels.
+  function automatic void report_phases();
+    for (int phase = 0; phase < PHASES; phase++) begin
+      $display("power-down: phase %s, %0d cycles: fp0_ready high in %0d, fp1_ready in %0d, %0d tiles accepted, qry_ready low in %0d",
+               phase_name(phase), phase_cycles[phase], phase_ready[phase][0], phase_ready[phase][1], phase_tiles[phase],
+               phase_query_closed[phase]);
+      $display("power-down: phase %s, answers at res_level 0/1/2: tile %0d/%0d/%0d, block %0d/%0d/%0d, bin %0d/%0d/%0d",
+               phase_name(phase), phase_answers[phase][0][0], phase_answers[phase][0][1], phase_answers[phase][0][2],
+               phase_answers[phase][1][0], phase_answers[phase][1][1], phase_answers[phase][1][2],
+               phase_answers[phase][2][0], phase_answers[phase][2][1], phase_answers[phase][2][2]);
+      if ((phase != PHASE_ON) && (phase_ready[phase][0] + phase_ready[phase][1] > 0)) begin
+        spec_differences++;
+        $display("power-down: phase %s differs: the specification keeps the footprint ports not ready", phase_name(phase));
+      end
+      if (phase_query_closed[phase] > 0) begin
+        spec_differences++;
+        $display("power-down: phase %s differs: the specification keeps qry_ready high outside reset", phase_name(phase));
+      end
+      if ((phase == PHASE_CLOSING || phase == PHASE_OFF || phase == PHASE_WAKE) && (phase_answers[phase][0][1] > 0)) begin
+        spec_differences++;
+        $display("power-down: phase %s differs: tile queries answered from level 2 with no refill and no level-1 write",
+                 phase_name(phase));
+      end
+    end
+  endfunction
+
   // One cycle of checks at the sample point
   function automatic void sample_cycle();
     query_entry query;
     bit cleared;
     bit expected;
     check_unknowns();
+    track_sequence();
 
     // Results
     expected = (pending.size() > 0) && (pending[0].cycle + 3 == cycle);
@@ -271,6 +602,7 @@ module hiz_top_power_tb;
       if (presented[p] && (ready_of(p) === 1'b1) && (presented_packet[p][543:542] == KIND_TILE)) begin
         model.merge_tile(int'(presented_packet[p][537:528]), presented_packet[p][527:512], presented_packet[p][511:0]);
         tiles_accepted++;
+        phase_tiles[power_phase] += tallying;
       end
     for (int p = 0; p < 2; p++)
       if (presented[p] && (ready_of(p) === 1'b1)) begin
@@ -391,9 +723,42 @@ module hiz_top_power_tb;
     release dut.u_slice3.scan_out;
   endtask
 
+  // Take VDD_SW away
+  task automatic remove_supply(bit upset);
+    int unknown_slice_flops;
+    float_slice_outputs();
+    unpower_slices();
+    if (upset)
+      upset_watched_flop();
+    unknown_slice_flops = count_unknown_slice_flops();
+    report_step(request_cycle, "r", "VDD_SW off, slice outputs forced unknown");
+    $display("power-down: VDD_SW off, %0d of %0d slice flops and every bank word unknown", unknown_slice_flops,
+             4 * SLICE_FLOPS);
+    if (unknown_slice_flops != 4 * SLICE_FLOPS)
+      fail("the slice flops did not all go unknown");
+    if (slice_valid_outside !== 4'bxxxx)
+      fail($sformatf("the forced slice outputs do not reach the top, upd_valid outside is %b", slice_valid_outside));
+  endtask
+
+  // Restore VDD_SW
+  // The slice state stays unknown until reset and the refill write it.
+  task automatic restore_supply();
+    drive_slice_outputs();
+    model.refill();
+    report_step(request_cycle, "r", "VDD_SW on, slice outputs driven again");
+  endtask
+
+  // Pick a random tile of one slice
+  function automatic int slice_tile(int slice);
+    int tile;
+    do
+      tile = rng.below(TILES);
+    while (slice_of_tile(tile) != slice);
+    return tile;
+  endfunction
+
   initial begin
     int cycles;
-    int unknown_slice_flops;
     inject_x = $test$plusargs("inject_x");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -417,6 +782,7 @@ module hiz_top_power_tb;
       step();
     end
     $display("power-down: ports ready at cycle %0d", cycle);
+    tallying = 1'b1;
 
     // Clear and fill every tile
     phase = "traffic";
@@ -445,33 +811,61 @@ module hiz_top_power_tb;
 
     // Take VDD_SW away
     phase = "off";
-    float_slice_outputs();
-    unpower_slices();
-    if (inject_x)
-      upset_watched_flop();
-    unknown_slice_flops = count_unknown_slice_flops();
-    $display("power-down: VDD_SW off, %0d of %0d slice flops and every bank word unknown", unknown_slice_flops,
-             4 * SLICE_FLOPS);
-    if (unknown_slice_flops != 4 * SLICE_FLOPS)
-      fail("the slice flops did not all go unknown");
-    if (slice_valid_outside !== 4'bxxxx)
-      fail($sformatf("the forced slice outputs do not reach the top, upd_valid outside is %b", slice_valid_outside));
+    remove_supply(inject_x);
     run(OFF_CYCLES);
 
     // Restore VDD_SW and power up
-    // The slice state stays unknown until reset and the refill write it.
     phase = "wake";
-    drive_slice_outputs();
-    model.refill();
+    restore_supply();
     run(4);
     pwr_req = 1'b0;
     wait_acknowledge(1'b0, WAKE_LIMIT, cycles);
     $display("power-down: pwr_ack low %0d cycles after pwr_req fell, %0d slice flops still unknown", cycles,
              count_unknown_slice_flops());
+    phase = "refilled";
+    run_until_sent(200);
+
+    // Power down under full footprint traffic
+    // Both ports offer a tile every cycle. A stream into one slice keeps its queue full, and its drain
+    // repeats every four cycles, so the request moves on by one cycle in each of four trials. A row-major
+    // stream takes two tiles every cycle.
+    for (int trial = 0; trial < WORST_TRIALS; trial++) begin
+      bit one_slice;
+      int first;
+      int accepted_before;
+      one_slice = (trial < 4);
+      sequence_name = $sformatf("worst case %0d (%s)", trial + 1, one_slice ? "one-slice stream" : "row-major stream");
+      phase = sequence_name;
+      run(8);
+      first = 32 * rng.below(32);
+      for (int k = 0; k < STREAM_TILES; k++)
+        for (int p = 0; p < 2; p++)
+          waiting[p].push_back(random_tile(one_slice ? slice_tile(0) : (first + 2 * k + p) % TILES));
+      accepted_before = tiles_accepted;
+      run(STREAM_CYCLES + trial % 4);
+      $display("power-down: %s, %0d tiles accepted in the %0d cycles before pwr_req", sequence_name,
+               tiles_accepted - accepted_before, STREAM_CYCLES + trial % 4);
+      pwr_req = 1'b1;
+      wait_acknowledge(1'b1, ACK_LIMIT, cycles);
+      $display("power-down: %s, pwr_ack high %0d cycles after pwr_req, %0d tiles held back", sequence_name, cycles,
+               waiting[0].size() + waiting[1].size() + presented[0] + presented[1]);
+
+      // Withdraw the tiles that were not presented yet, and cycle the supply
+      waiting[0].delete();
+      waiting[1].delete();
+      remove_supply(1'b0);
+      run(OFF_CYCLES);
+      restore_supply();
+      run(4);
+      pwr_req = 1'b0;
+      wait_acknowledge(1'b0, WAKE_LIMIT, cycles);
+      $display("power-down: %s, pwr_ack low %0d cycles after pwr_req fell", sequence_name, cycles);
+      run_until_sent(200);
+    end
+    sequence_name = "after the power-ups";
 
     // Merge onto the refilled leaf
     phase = "refilled";
-    run_until_sent(200);
     for (int tile = 0; tile < TILES; tile += 2) begin
       waiting[0].push_back(probe_tile(tile));
       waiting[1].push_back(probe_tile(tile + 1));
@@ -494,6 +888,14 @@ module hiz_top_power_tb;
     while (sweep.size() > 0)
       step();
     run(8);
+
+    // Sum up the power sequences
+    if (going_down || powered_off || coming_up)
+      fail("a power sequence did not finish");
+    report_phases();
+    $display("power-down: longest drain d = r+%0d with pwr_ack high at r+%0d, in %s; the specification gives at most r+%0d",
+             longest_drain, longest_acknowledge, longest_name, DRAIN_LIMIT);
+    $display("power-down: differences from the interface specification's power sequence: %0d", spec_differences);
 
     $display("power-down: %0d tiles, %0d answers checked, %0d cycles with an output unknown, %0d with a flop unknown",
              tiles_accepted, queries_checked, unknown_output_cycles, unknown_flop_cycles);
