@@ -233,7 +233,8 @@ ci-steps:
 # Sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each,
 # then the project's own checks; every step and every check within a step runs, and the target fails if any failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-SIGNOFF_STEPS := signoff-slice signoff-top reset-x own-checks netlist-sims
+SIGNOFF_STEPS := signoff-slice signoff-top timing-summary test-timing-summary reset-x own-checks test-own-checks \
+  netlist-sims check-handoff test-check-handoff
 SIGNOFF_ARGS ?=
 signoff-slice: views-slice
 	signoff run signoff/hiz_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)

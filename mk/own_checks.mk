@@ -24,9 +24,9 @@ SLVT_LIMIT_PCT = 28
 PARTITION_ENV = PARTITION=hiz_slice PARTITION_COUNT=4 UTILIZATION_TARGET_PCT=54 UTILIZATION_TOLERANCE_PCT=1.5 \
   CHANNEL_LIMIT_UM=12
 
-own-checks: check-slvt check-partitions check-clock-slew flat-timing check-macro-spacing
+own-checks: check-slvt check-partitions check-clock-slew flat-timing check-macro-spacing check-upf clock-report
 test-own-checks: test-check-slvt test-check-partitions test-check-clock-slew test-flat-timing \
-  test-check-macro-spacing
+  test-check-macro-spacing test-check-upf test-clock-report
 
 # Run a check and keep its log; a missing input fails it
 # $(1) log file, $(2) input files, $(3) command
