@@ -40,3 +40,4 @@ hiz_top_grid_3,a4d073d,"sign-off grid, drop, slack, routing, LVS, electrical, ma
 signoff_release_1,e526ed2,make signoff from a clean checkout (top),60.9,0.0,5.9,0,0,5678.8,38751
 signoff_release_2,4db50ba,make signoff from a clean checkout (top),16.7,0.0,10.3,0,0,5828.2,41261
 flat_timing_2,fc93675,flat timing of both final netlists (own check),24.2,0.0,3.1,,,,
+signoff_release_3,0e70bd7,make signoff from a clean checkout (top),76.3,0.0,10.6,0,0,,42196

@@ -21,16 +21,16 @@ hiz_top,bench_tiles_per_kcycle,2000
 hiz_top,bench_tiles_per_kcycle_2x2,2000
 hiz_top,bench_visible_cycles,12
 hiz_top,bench_visible_cycles_contended,14
-hiz_top,cell_area_um2,5828.19
+hiz_top,cell_area_um2,5942.53
 hiz_top,core_area_um2,95848
 hiz_top,die_area_um2,171502
 hiz_top,excepted_endpoints,12
 hiz_top,exceptions,9
-hiz_top,hold_slack_ns,0.010287
+hiz_top,hold_slack_ns,0.010552
 hiz_top,max_delays_ns,0.9433
 hiz_top,period_ns,0.9433
-hiz_top,power_mw,263.379
-hiz_top,setup_slack_ns,0.016711
+hiz_top,power_mw,264.195
+hiz_top,setup_slack_ns,0.076278
 hiz_top,synth_cells,26772
-hiz_top,timed_endpoints,47099
-hiz_top,wire_length_um,674622
+hiz_top,timed_endpoints,47094
+hiz_top,wire_length_um,678576
