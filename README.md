@@ -100,9 +100,9 @@ Open:
 - The power-down drain takes up to 15 cycles under a one-slice stream,
   against the specification's 14 (row `power-drain`). The RTL is frozen and
   was not changed.
-- Documents not yet renewed from `signoff_release_3`: the worst endpoints
-  in `runs/timing_endpoints_1.rst` and the clock table of the integration
-  notes come from `signoff_release_2` or hold placeholders, and the plan's
+- Documents not yet renewed from `signoff_release_3`: the clock table of
+  the integration notes holds placeholders (the figures are in
+  `runs/timing_endpoints_2.rst`), and the plan's
   drop paragraph quotes the figures of `signoff_release_2`, before the bump
   columns moved.
 - The top is not signed off, since only SIGNOFF PASS counts, and release 1.0
