@@ -81,7 +81,8 @@ south edge. The north edge, the east edge and the two notch edges have no
 pins, so you can abut the color cache there. The top routes on M1 to M7 and
 the slices on M1 to M6. M8 and M9 carry the power grid and its bumps.
 
-The final layout of run signoff_release_2 has 1,215 signal pins:
+The final layout of run signoff_release_3 has 1,215 signal pins (the LEF of
+its hand-off, read back):
 
 .. list-table::
    :header-rows: 1
@@ -222,78 +223,105 @@ inside the block through a two-stage synchronizer.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The insertion delay and skew of each clock, at each level alone and flat
-across both, are in the run record "Worst endpoints by class and clock
-insertion delay" (run timing_endpoints_1).
+``make clock-report`` measured these in the release run (run
+signoff_release_3, commit 0e70bd7); the run record "Worst endpoints and
+clock insertion of the release run" (run timing_endpoints_2) keeps them.
+Figures are late rising-edge arrivals at register and memory clock pins,
+with extracted parasitics of the final layouts and the 5% derate, from the
+clock port of the level named. A slice alone is timed from its own ``clk``
+pin; the top and flat rows from the top's ``clk`` or ``scan_clk`` port, so
+they include the top's clock mux, the slice clock gates and the slices'
+own trees. Every figure rests on the typical-only memory models and is an
+estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Clock
+     - Clock (mode)
      - Corner
-     - Insertion (ps)
-     - Skew (ps)
+     - Registers: insertion (ps)
+     - Registers: skew (ps)
+     - Memories: insertion (ps)
    * - ``hiz_slice``
-     - ``core_clk``
+     - ``core_clk`` (``func_on``)
      - slow
-     - see run
-     - see run
+     - 187.4 to 206.6
+     - 19.2
+     - 175.7 to 190.0
    * - ``hiz_slice``
-     - ``core_clk``
+     - ``core_clk`` (``func_on``)
      - fast
-     - see run
-     - see run
+     - 109.7 to 125.4
+     - 15.7
+     - 104.8 to 116.7
    * - ``hiz_slice``
-     - ``scan_clk``
+     - ``scan_clk`` on ``clk`` (``scan_shift``)
      - slow
-     - see run
-     - see run
+     - 187.4 to 206.6
+     - 19.2
+     - 175.7 to 190.0
    * - ``hiz_slice``
-     - ``scan_clk``
+     - ``scan_clk`` on ``clk`` (``scan_shift``)
      - fast
-     - see run
-     - see run
-   * - ``hiz_top``
-     - ``core_clk``
+     - 109.7 to 125.4
+     - 15.7
+     - 104.8 to 116.7
+   * - ``hiz_top``, own registers
+     - ``core_clk`` (``func_on``)
      - slow
-     - see run
-     - see run
-   * - ``hiz_top``
-     - ``core_clk``
+     - 416.8 to 436.2
+     - 19.4
+     - 424.7 to 440.8
+   * - ``hiz_top``, own registers
+     - ``core_clk`` (``func_on``)
      - fast
-     - see run
-     - see run
-   * - ``hiz_top``
-     - ``scan_clk``
+     - 261.3 to 274.1
+     - 12.8
+     - 267.4 to 274.8
+   * - ``hiz_top``, own registers
+     - ``scan_clk`` (``scan_shift``)
      - slow
-     - see run
-     - see run
-   * - ``hiz_top``
-     - ``scan_clk``
+     - 520.4 to 539.8
+     - 19.4
+     - 528.3 to 544.4
+   * - ``hiz_top``, own registers
+     - ``scan_clk`` (``scan_shift``)
      - fast
-     - see run
-     - see run
-   * - flat
-     - ``core_clk``
+     - 297.8 to 310.7
+     - 12.8
+     - 303.9 to 311.4
+   * - flat, 22,968 registers
+     - ``core_clk`` (``func_on``)
      - slow
-     - see run
-     - see run
-   * - flat
-     - ``core_clk``
+     - 413.5 to 448.3
+     - 34.8
+     - 401.8 to 440.8
+   * - flat, 22,968 registers
+     - ``core_clk`` (``func_on``)
      - fast
-     - see run
-     - see run
-   * - flat
-     - ``scan_clk``
+     - 247.5 to 278.0
+     - 30.5
+     - 242.6 to 274.8
+   * - flat, 22,968 registers
+     - ``scan_clk`` (``scan_shift``)
      - slow
-     - see run
-     - see run
-   * - flat
-     - ``scan_clk``
+     - 517.2 to 552.0
+     - 34.8
+     - 505.4 to 544.4
+   * - flat, 22,968 registers
+     - ``scan_clk`` (``scan_shift``)
      - fast
-     - see run
-     - see run
+     - 284.0 to 314.5
+     - 30.5
+     - 279.2 to 311.4
+
+A slice's own tree adds 187 to 207 ps (slow) ahead of its registers; at the
+top, each slice's ``clk`` pin is reached 238 to 254 ps (slow, ``func_on``)
+and 144 to 159 ps (fast) after the top's ``clk`` port, and the top's tree
+was built to that latency, so the flat skew of 34.8 ps (slow) spans both
+levels. In ``scan_shift`` the path through the clock mux's scan leg adds
+about 104 ps (slow) at every register alike, and skew is unchanged.
 
 Test
 ----
@@ -301,7 +329,7 @@ Test
 The block has 34 scan chains. Chains 0 to 9 run through the top and chains
 10+6s to 15+6s through slice s. Hold ``scan_en`` high for shift and low for
 capture and for function. ``scan_out`` is low whenever ``scan_en`` is low.
-The scan shift simulation of run signoff_release_2 shifted a pattern through
+The scan shift simulation of run signoff_release_3 shifted a pattern through
 every chain of the final netlists and found these lengths:
 
 .. list-table::
@@ -337,8 +365,8 @@ south edge. Power and ground bumps alternate, so every power bump has
 ground bumps on its four sides. A power bump over a slice is VDD_SW and
 any other is VDD. Each bump feeds the M9 straps of its net under its pad,
 at three points along each strap. The map below is the one that the flow's
-grid step writes (``bumps.csv`` in the top's build folder) at commit
-1d084b4.
+grid step writes (``bumps.csv`` in the top's build folder) in run
+signoff_release_3 (commit 0e70bd7).
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +379,7 @@ grid step writes (``bumps.csv`` in the top's build folder) at commit
      - 12
      - 10 over the southwest quadrant (x 40 to 184 um, y 24 to 216 um) and
        2 in the top's strip under slices 2 and 3 (x 232 and 328 um, y 24 um)
-     - 101 mA, 8.4 mA a bump
+     - 102 mA, 8.5 mA a bump
    * - VDD_SW
      - 14
      - 8 over slices 0 and 1 (x 40 to 184 um, y 264 to 408 um) and 6 over
@@ -360,12 +388,12 @@ grid step writes (``bumps.csv`` in the top's build folder) at commit
    * - VSS
      - 26
      - between the power bumps over the whole outline
-     - 418 mA, 16.1 mA a bump
+     - 419 mA, 16.1 mA a bump
 
-Run signoff_release_2 gives 50.0 mW for each slice and 263.4 mW for the
+Run signoff_release_3 gives 50.0 mW for each slice and 264.2 mW for the
 block with its four slices at the sustained full-rate workload. The
 currents above are these powers at 0.63 V, with the slices' 200.0 mW on
-VDD_SW and the remaining 63.4 mW on VDD. These figures rest on the
+VDD_SW and the remaining 64.2 mW on VDD. These figures rest on the
 typical-only models of the two memory macros and on the specification's
 estimates of their power (1.8 mW a leaf bank, 1.2 mW a level-1 macro), so
 they are estimates.
@@ -376,11 +404,11 @@ top and 0.8% (5.0 mV) in the slices, because on VDD_SW the slice's drop
 adds to the top's. Both are measured from the bumps, each taken as an ideal
 source at its nominal voltage. Your package, bumps and chip grid drop is
 therefore added on top of the block's drop, and your own budget must leave
-room for it. Run signoff_release_2 read 1.23% on VDD, 1.22% on VDD_SW and
-1.50% on VSS at the top, and 0.29% on VDD_SW and 0.27% on VSS in the slice.
-These drops are estimates for the same reason as the power, and they were
-read with the bumps' first column at 24 um, before commit 1d084b4 moved it
-to 40 um. The sign-off has not been run again on the new map.
+room for it. Run signoff_release_3, on the bump map above, read 1.33% on
+VDD, 1.33% on VDD_SW and 1.26% on VSS at the top, and 0.29% on VDD_SW and
+0.27% on VSS in the slice. On VDD_SW the two add to 1.62%, within the 2.4%
+of the whole block; on VSS they add to 1.53%. These drops are estimates for
+the same reason as the power.
 
 Power sequence
 --------------
@@ -394,7 +422,8 @@ mid-sequence is served when the sequence ends. The domains, the supply
 states and the clamps are described in the document "Power intent".
 
 The cycle counts below were measured at the ports and inside on the final
-netlists of run signoff_release_2, in run power_down_2. Cycle r is the
+netlists of run signoff_release_3 (``make power-down-top`` inside it), and
+run power_down_2 measured the same counts on the netlists before it. Cycle r is the
 cycle in which ``pwr_req`` is first high and u the cycle in which it is
 first low. The normal case has random traffic ahead of the request. The
 worst case has both ports offering a tile every cycle, all into one slice,
@@ -480,7 +509,7 @@ so that its input queue stays full.
      - u+268
 
 Allow 19 cycles from ``pwr_req`` high to ``pwr_ack`` high. Under the
-one-slice stream of run power_down_2 the drain took 15 cycles, one more
+one-slice stream of run signoff_release_3 the drain took 15 cycles, one more
 than the interface specification gives, and the later steps kept their
 distances from d. Under the row-major stream at two tiles a cycle it took
 12 and 13 cycles. A power-up always takes 267 cycles from ``pwr_req`` low
@@ -488,7 +517,7 @@ to ``pwr_ack`` low.
 
 Queries are answered in every phase, and ``qry_ready`` stayed high
 throughout. The footprint ports are not ready from r+1 until u+268, and a
-footprint that you present in that time waits at the port. Run power_down_2
+footprint that you present in that time waits at the port. Run signoff_release_3
 counted the answers of each phase by the cycle in which the query read the
 levels:
 
@@ -543,8 +572,8 @@ The top is not signed off. Its DRC stands open on a ``tool:`` row for rule
 M4.S.2 in ``signoff/pending``, and the slice has the same row. The sign-off
 draws each kit macro's abstract into the layout and marks the 24 nm gap
 between a macro's signal pin and its own M4 supply rail, where no shape of
-the design takes part (656 markers in the sampled windows of the top in run
-signoff_release_2). The project's own check ``make check-macro-spacing``
+the design takes part (640 markers in the sampled windows of the top in run
+signoff_release_3). The project's own check ``make check-macro-spacing``
 stands in. It runs the kit's deck around every macro with and without the
 design's shapes, and it finds no marker that the design adds at either
 level.

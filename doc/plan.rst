@@ -286,8 +286,11 @@ three straps of its net. M7 stands every 5.4 um and M5 every 2.7 um over the
 top's rows. Over the slices, where the top routes no signal, M7 stands every
 1.8 um, because each slice draws some 71 mA through the 18 M6 rails of each
 net. Each level-1 macro, at 7 mW, has M5 and M6 straps of its own. The
-whole sign-off of this grid reads 1.23% on VDD, 1.22% on VDD_SW and 1.50% on
-VSS at the top (run signoff_release_2), VSS nearest its limit.
+whole sign-off of this grid reads 1.33% on VDD, 1.33% on VDD_SW and 1.26% on
+VSS at the top (run signoff_release_3), with the bumps' first column 40 um
+from the west edge. With it at 24 um, run signoff_release_2 read 1.23%,
+1.22% and 1.50%: VSS then stood nearest its limit, because the level-1
+channel lay far from the VSS bumps (run hiz_top_drop_4).
 
 Size
 ----
@@ -436,11 +439,11 @@ The planned size of each level is the sum of its units.
    * - ``hiz_top``
      - about 26,800 cells (26,772, 6,956 of them registers), 4 macros and
        the 4 slices
-     - 41,261 cells, 6,257 taps and 4 macros
+     - 42,196 cells, 6,257 taps and 4 macros
      - about 15,000 cells and 4 macros
    * - whole block
      - about 96,200 cells (96,156, 22,968 of them registers) and 36 macros
-     - 118,493 cells, 13,097 taps and 36 macros
+     - 119,428 cells, 13,097 taps and 36 macros
      -
 
 The slice is a quarter below the first estimate and the top 78% above it.
@@ -449,10 +452,11 @@ sizes follow the design, and no logic is added or removed for size.
 ``LANES`` stays at 16, the top of its accepted range of 8 to 16, because 8
 lanes would halve the throughput. The RTL builds the 16-lane merge alone.
 
-The whole block holds 450,692 placed instances on its final layouts:
-118,493 cells, 13,097 taps, 319,066 fill and decap cells and 36 macros, or
-131,626 without fill and decap. This counts the top's final layout without
+The whole block holds 451,355 placed instances on its final layouts:
+119,428 cells, 13,097 taps, 318,794 fill and decap cells and 36 macros, or
+132,561 without fill and decap. This counts the top's final layout without
 its four partitions, and the slice's final layout four times. The layouts
-are those of runs signoff_release_2 (top, 41,261 cells) and
-hiz_slice_signoff_full_3 (slice, 19,308 cells). Most of the top's growth
-from synthesis to layout is hold buffers (6,753) and repair buffers (5,109).
+are those of run signoff_release_3 (top, 42,196 cells; slice, 19,308
+cells). Most of the top's growth from synthesis to layout is hold buffers
+(7,695) and setup repair buffers (4,714), with 1,098 input and 39 output
+buffers at the ports, counted by name on the final DEF of that run.

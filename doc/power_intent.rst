@@ -210,7 +210,7 @@ checked by the four-state power-down simulation of the final netlists,
 ``make power-down-top`` (in ``mk/netlist_sims.mk``). While VDD_SW is off, it
 forces every slice output unknown and makes every slice flop and bank word
 unknown, and it fails if any top output or always-on flop goes unknown or if
-the refilled leaf differs from the reference model. In run ``signoff_release_2`` (commit 4db50ba) it passed:
+the refilled leaf differs from the reference model. In run ``signoff_release_3`` (commit 0e70bd7) it passed:
 nothing always-on went unknown and the refilled leaf matched the model.
 
 Neither check covers the slices' inputs and clock pin while VDD_SW is off,
