@@ -526,6 +526,24 @@ SDC_OPTIONS_WITH_VALUE = {"-filter", "-of_objects", "-hsc"}
 SDC_FLAGS = {"-hierarchical", "-hier", "-quiet", "-nocase", "-regexp", "-leaf"}
 
 
+def group_end(text, start, opener, closer):
+    """Index of the closer that matches the opener at start, skipping escaped characters, or len(text)."""
+    depth = 0
+    position = start
+    while position < len(text):
+        if text[position] == "\\":
+            position += 2
+            continue
+        if text[position] == opener:
+            depth += 1
+        elif text[position] == closer:
+            depth -= 1
+            if depth == 0:
+                break
+        position += 1
+    return position
+
+
 def tcl_words(text):
     """Split a Tcl command's arguments into words; braces keep their contents whole."""
     words = []
@@ -535,37 +553,13 @@ def tcl_words(text):
         if character.isspace():
             position += 1
         elif character == "{":
-            depth = 0
-            start = position
-            while position < len(text):
-                if text[position] == "\\":
-                    position += 2
-                    continue
-                if text[position] == "{":
-                    depth += 1
-                elif text[position] == "}":
-                    depth -= 1
-                    if depth == 0:
-                        break
-                position += 1
-            words.append(("brace", text[start + 1:position]))
-            position += 1
+            end = group_end(text, position, "{", "}")
+            words.append(("brace", text[position + 1:end]))
+            position = end + 1
         elif character == "[":
-            depth = 0
-            start = position
-            while position < len(text):
-                if text[position] == "\\":
-                    position += 2
-                    continue
-                if text[position] == "[":
-                    depth += 1
-                elif text[position] == "]":
-                    depth -= 1
-                    if depth == 0:
-                        break
-                position += 1
-            words.append(("command", text[start:position + 1]))
-            position += 1
+            end = group_end(text, position, "[", "]")
+            words.append(("command", text[position:end + 1]))
+            position = end + 1
         elif character == '"':
             end = position + 1
             while end < len(text) and text[end] != '"':

@@ -9,33 +9,15 @@ import time
 import klayout.db as db
 import klayout.rdb as rdb
 
+from check_common import Messages
+
 RULE = "M4.S.2"
 M4 = (40, 0)
 FRAME_UM = 3.0
 JUDGED_UM = 1.0
 
-
-def say(text):
-    print(f"macro-spacing: {text}", flush=True)
-
-
-def stop(text):
-    print(f"FAULT: {text}", flush=True)
-    say("FAIL, the check could not run")
-    sys.exit(1)
-
-
-def need(name):
-    value = os.environ.get(name, "")
-    if not value:
-        stop(f"{name} is not set")
-    return value
-
-
-def need_file(path):
-    if not os.path.isfile(path):
-        stop(f"{path} is missing")
-    return path
+MESSAGES = Messages("macro-spacing", "FAIL, the check could not run")
+say, stop, need, need_file = MESSAGES.say, MESSAGES.stop, MESSAGES.need, MESSAGES.need_file
 
 
 # Read the M4 pin and supply rectangles of a macro from its LEF, in microns

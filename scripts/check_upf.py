@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from check_common import Messages
+
 # Instance names of the RTL in the flat netlist
 CLAMP_NAME = re.compile(r"^g_clamp\[(\d+)\]\.u_clamp\.g_bit\[(\d+)\]\.u_and$")
 POWER_CONTROL_NAME = re.compile(r"^u_power\.")
@@ -20,10 +22,8 @@ FAULTS_SHOWN = int(os.environ.get("FAULTS_SHOWN", "20"))
 
 faults = []
 shown = {}
-
-
-def say(text):
-    print(f"check-upf: {text}", flush=True)
+MESSAGES = Messages("check-upf", lambda: f"FAIL, {len(faults)} faults, the check stopped", faults.append)
+say, stop, need, need_file = MESSAGES.say, MESSAGES.stop, MESSAGES.need, MESSAGES.need_file
 
 
 def fault(kind, text):
@@ -31,26 +31,6 @@ def fault(kind, text):
     shown[kind] = shown.get(kind, 0) + 1
     if shown[kind] <= FAULTS_SHOWN:
         print(f"FAULT: {text}", flush=True)
-
-
-def stop(text):
-    faults.append(text)
-    print(f"FAULT: {text}", flush=True)
-    say(f"FAIL, {len(faults)} faults, the check stopped")
-    sys.exit(1)
-
-
-def need(name):
-    value = os.environ.get(name, "")
-    if not value:
-        stop(f"{name} is not set")
-    return value
-
-
-def need_file(path):
-    if not os.path.isfile(path):
-        stop(f"{path} is missing")
-    return path
 
 
 def unescape(name):

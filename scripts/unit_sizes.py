@@ -3,9 +3,10 @@
 import os
 import re
 import subprocess
-import sys
 import textwrap
 from collections import Counter
+
+from check_common import Messages
 
 # Units of each level, in the order of the data flow
 # A pattern matches the path of the RTL instance that holds a cell, or the name of a macro or partition itself.
@@ -44,27 +45,8 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri", "reg"}
 
 
-def say(text):
-    print(f"unit-sizes: {text}", flush=True)
-
-
-def stop(text):
-    print(f"FAULT: {text}", flush=True)
-    say("FAIL")
-    sys.exit(1)
-
-
-def need(name):
-    value = os.environ.get(name, "")
-    if not value:
-        stop(f"{name} is not set")
-    return value
-
-
-def need_file(path):
-    if not os.path.isfile(path):
-        stop(f"{path} is missing")
-    return path
+MESSAGES = Messages("unit-sizes", "FAIL")
+say, stop, need, need_file = MESSAGES.say, MESSAGES.stop, MESSAGES.need, MESSAGES.need_file
 
 
 def read_lefs(paths):
