@@ -41,3 +41,4 @@ signoff_release_1,e526ed2,make signoff from a clean checkout (top),60.9,0.0,5.9,
 signoff_release_2,4db50ba,make signoff from a clean checkout (top),16.7,0.0,10.3,0,0,5828.2,41261
 flat_timing_2,fc93675,flat timing of both final netlists (own check),24.2,0.0,3.1,,,,
 signoff_release_3,0e70bd7,make signoff from a clean checkout (top),76.3,0.0,10.6,0,0,,42196
+drc_retry_1,40646f1,signoff drc alone on both levels (version 1.6d),,,,,640,,
