@@ -19,6 +19,7 @@ include tools/tools.mk
 -include mk/upf.mk
 -include mk/timing_report.mk
 -include mk/unit_sizes.mk
+-include mk/bench_seeds.mk
 
 # Build folder
 # A clean clone has no build/ link to the cache, so it gets a plain folder.

@@ -1,0 +1,28 @@
+# Seed sweep of the top's testbench on the RTL
+
+.PHONY: bench-seeds
+
+# The root Makefile sets BUILD after this file is read, and rules need it at once.
+BENCH_SEEDS_DIR := $(or $(BUILD),build)/bench-seeds
+BENCH_SEEDS_MIXED = $(shell seq 1 120)
+BENCH_SEEDS_RESET = $(shell seq 1 40)
+BENCH_SEEDS_PERIOD = 0.9433
+
+$(BENCH_SEEDS_DIR)/files.f: design.json $(wildcard macros/*.sv)
+	mkdir -p $(BENCH_SEEDS_DIR)
+	{ python3 -c "import json; d = json.load(open('design.json')); print('\\n'.join(d['files'] + d['bench']['files']))"; \
+	  ls macros/*.sv; } > $@
+
+# Run every seed and list those that fail
+# Only the first seeds stand in the sign-off's run list, which must pass as a whole, so a failing seed found here is listed as a miss.
+bench-seeds: $(BENCH_SEEDS_DIR)/files.f
+	@status=0; runs=0; failed=""; \
+	for run in $(foreach seed,$(BENCH_SEEDS_MIXED),mixed:$(seed)) $(foreach seed,$(BENCH_SEEDS_RESET),reset:$(seed)); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(BENCH_SEEDS_DIR)/$${test}_$${seed}.log; runs=$$((runs + 1)); \
+	  $(call sim_run,hiz_tb,$<,+test=$$test +seed=$$seed +period_ns=$(BENCH_SEEDS_PERIOD)) > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && tail -n 3 $$log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then :; \
+	  else status=1; failed="$$failed $$test:$$seed"; \
+	    echo "bench-seeds: $$test seed $$seed FAIL: $$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log)"; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-seeds: PASS, $$runs runs"; \
+	else echo "bench-seeds: FAIL,$$failed of $$runs runs"; fi; exit $$status
