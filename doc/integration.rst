@@ -508,11 +508,15 @@ so that its input queue stays full.
      - u+268
      - u+268
 
-Allow 19 cycles from ``pwr_req`` high to ``pwr_ack`` high. Under the
+Allow 20 cycles from ``pwr_req`` high to ``pwr_ack`` high. Under the
 one-slice stream of run signoff_release_3 the drain took 15 cycles, one more
 than the interface specification gives, and the later steps kept their
 distances from d. Under the row-major stream at two tiles a cycle it took
-12 and 13 cycles. A power-up always takes 267 cycles from ``pwr_req`` low
+12 and 13 cycles. The longest drain seen is 16 cycles, with ``pwr_ack`` at
+r+20, in the RTL testbench's mixed run with seed 16 (``make bench-seeds``,
+run bench_seeds_1). There a CLEAR accepted in cycle r waits behind a tile
+for a busy slice, and once it leaves, the drain waits for its credits to
+come back from all four links. A power-up always takes 267 cycles from ``pwr_req`` low
 to ``pwr_ack`` low.
 
 Queries are answered in every phase, and ``qry_ready`` stayed high

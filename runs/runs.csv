@@ -42,3 +42,5 @@ signoff_release_2,4db50ba,make signoff from a clean checkout (top),16.7,0.0,10.3
 flat_timing_2,fc93675,flat timing of both final netlists (own check),24.2,0.0,3.1,,,,
 signoff_release_3,0e70bd7,make signoff from a clean checkout (top),76.3,0.0,10.6,0,0,,42196
 drc_retry_1,40646f1,signoff drc alone on both levels (version 1.6d),,,,,640,,
+signoff_release_4,82c853c,make signoff from a clean checkout (top),76.3,0.0,10.6,0,0,,42196
+bench_seeds_1,82c853c,testbench seed sweep on the RTL (160 runs; mixed seed 16 fails),,,,,,,
