@@ -124,4 +124,17 @@ run that shows the fix. Test names are the testbench's ``+test=`` runs.
        credits would rest on a proof of its occupancy, which the models do
        not give.
      - Mutants of the queue's count and entry flags survive in the slice's
-       draw (run record of the first function checks).
+       draw (run record of the first function checks, and run
+       mutant_survivors_1 for the release run's draw).
+   * - R4
+     - A CLEAR accepted in the cycle in which ``pwr_req`` is sampled high
+       waits behind a tile for a busy slice. Once it leaves, a link counts
+       as idle only with its four credits home, so the drain waits for the
+       CLEAR's credits from all four links and ends at r+16, with
+       ``pwr_ack`` at r+20. The specification gives at most 14 cycles.
+     - minor
+     - Not fixed, because the RTL is frozen. The miss is listed in the open
+       items, and the integration notes tell you to allow 20 cycles.
+     - ``make bench-seeds`` fails on ``mixed`` with seed 16 (run
+       bench_seeds_1). The netlist power-down simulation's one-slice worst
+       cases drain in up to 15 cycles.
