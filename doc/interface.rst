@@ -163,8 +163,10 @@ footprints in either of these orders:
 Both orders send the same slice two tiles in adjacent cycles at some points
 (row ends, and every second group). Each link therefore has a whole-tile
 buffer ahead of its beat serializer, so a waiting tile frees its port
-register and the stream keeps its rate. A stream that feeds only two
-slices is limited to one tile a cycle.
+register and the stream keeps its rate. A link takes at most one tile from
+the port registers in a cycle, and a tile that starts on the link in the
+cycle it arrives still holds the buffer until its second beat is sent. A
+stream that feeds only two slices is limited to one tile a cycle.
 
 Ordering
 --------
@@ -322,8 +324,9 @@ the sequence ends.
    * - drain
      - r+1 to d
      - every accepted packet reaches level 1, level 2 and the bin; d is the
-       first cycle in which every accepted tile's update has landed (a
-       returned credit does not count)
+       first cycle in which every accepted tile's update has landed and
+       every accepted CLEAR has taken effect in the top (a returned credit
+       does not count)
    * - clamp
      - d+1
      - clamps hold every slice output low
@@ -527,4 +530,5 @@ slices 2 and 3). Each slice has its own holding register, a port serves the
 oldest held update first, and a block or the bin hit by both ports in one
 cycle takes both bounds. An update waits at most two cycles, and none is
 dropped. Because leaf updates only widen, these incremental updates are
-exact.
+exact. A CLEAR that takes effect while an update waits in a holding
+register discards that update, since the CLEAR covers its tile.
