@@ -20,6 +20,7 @@ include tools/tools.mk
 -include mk/timing_report.mk
 -include mk/unit_sizes.mk
 -include mk/bench_seeds.mk
+-include mk/eco.mk
 
 # Build folder
 # A clean clone has no build/ link to the cache, so it gets a plain folder.
