@@ -6,8 +6,11 @@ const
   TOP_SLOTS: 2;
   LINK_ENTRIES: 4;
   UPDATE_ENTRIES: 2;
+  DRAIN_WAITS_FOR_CREDITS: false;
   ACK_FROM_STATE: false;
   DRAIN_ON_CREDITS: false;
+  RESET_RESTORES_CREDITS: true;
+  CLEAR_WAITS_FOR_UPDATES: true;
 
 type
   address_t: 0..ADDRESSES-1;
@@ -74,6 +77,9 @@ var
   -- reference
   reference: array [address_t] of depth_t;
 
+  -- one block reset per run, so that liveness cannot lean on it
+  reset_allowed: boolean;
+
 function larger(x: depth_t; y: depth_t): depth_t;
 begin
   if x > y then
@@ -108,12 +114,27 @@ begin
   return top_count = 0 & link_count = 0 & update_count = 0 & credit_returns = 0 & outstanding = 0;
 end;
 
+function tile_queued(): boolean;
+begin
+  return exists i: link_slot_t do i < link_count & link[i].kind = TILE_PACKET endexists;
+end;
+
+function level1_complete(): boolean;
+begin
+  return forall a: address_t do level1_value(a) = reference[a] endforall;
+end;
+
+-- End of the drain as the top sees it. Release 1.1 waits for every tile's
+-- update only, and release 1.0 also for every credit.
 function drained(): boolean;
 begin
   if DRAIN_ON_CREDITS then
-    return top_count = 0 & link_count = 0 & credit_returns = 0;
+    return top_count = 0 & credits = LINK_ENTRIES;
   endif;
-  return nothing_in_flight();
+  if DRAIN_WAITS_FOR_CREDITS then
+    return top_count = 0 & outstanding = 0 & credits = LINK_ENTRIES;
+  endif;
+  return top_count = 0 & outstanding = 0;
 end;
 
 function clear_waiting(): boolean;
@@ -218,13 +239,23 @@ begin
     leaf_cleared[a] := true;
   endfor;
   leaf_pair := DEPTHS - 1;
+  undefine link;
+  link_count := 0;
+  credit_returns := 0;
 end;
 
-procedure lose_slice_state();
+procedure drop_leaf_pair();
 begin
-  undefine leaf;
-  undefine leaf_cleared;
-  undefine leaf_pair;
+  if forall a: address_t do !leaf_cleared[a] endforall then
+    undefine leaf_pair;
+  endif;
+end;
+
+procedure drop_level1_pair();
+begin
+  if forall a: address_t do !level1_cleared[a] endforall then
+    undefine level1_pair;
+  endif;
 end;
 
 procedure accept(choice: choice_t);
@@ -250,8 +281,10 @@ begin
   push_top(entry);
 end;
 
+ruleset allowed: boolean do
 startstate "reset released with the rail on"
 begin
+  reset_allowed := allowed;
   pwr_req := false;
   rail_on := true;
   power := WAKE;
@@ -269,6 +302,7 @@ begin
     reference[a] := DEPTHS - 1;
   endfor;
 end;
+endruleset;
 
 -- shader export
 ruleset first: choice_t; second: choice_t do
@@ -303,10 +337,13 @@ begin
 end;
 
 rule "send clear"
-  top_count > 0 & top_queue[0].kind = CLEAR_PACKET & credits > 0 & outstanding = 0 & link_count = 0
-  & (power = ON | power = DRAIN) & !in_reset
+  top_count > 0 & top_queue[0].kind = CLEAR_PACKET & credits = LINK_ENTRIES
+  & (outstanding = 0 | !CLEAR_WAITS_FOR_UPDATES) & (power = ON | power = DRAIN) & !in_reset
 ==>
 begin
+  if tile_queued() | update_count > 0 then
+    error "CLEAR released ahead of an update";
+  endif;
   clear_level1(top_queue[0].value);
   push_link(top_queue[0]);
   pop_top();
@@ -328,10 +365,12 @@ begin
     merged := larger(leaf_value(entry.addr), entry.value);
     leaf[entry.addr] := merged;
     leaf_cleared[entry.addr] := false;
+    drop_leaf_pair();
     updates[update_count].addr := entry.addr;
     updates[update_count].value := merged;
     update_count := update_count + 1;
   else
+    undefine leaf;
     leaf_pair := entry.value;
     for a: address_t do
       leaf_cleared[a] := true;
@@ -342,15 +381,23 @@ begin
 end;
 
 -- slice outputs into the top
+-- A credit that meets the clamps is held low and never counted. Release 1.1
+-- expects this for a CLEAR sent late in the drain, and release 1.0 never.
 rule "credit returns"
-  credit_returns > 0
+  credit_returns > 0 & rail_on & slice_clock & !slice_reset
 ==>
 begin
   if clamps then
-    error "credit lost at the clamps";
+    if DRAIN_WAITS_FOR_CREDITS then
+      error "credit lost at the clamps";
+    endif;
+  else
+    if credits = LINK_ENTRIES then
+      error "credit counted twice";
+    endif;
+    credits := credits + 1;
   endif;
   credit_returns := credit_returns - 1;
-  credits := credits + 1;
 end;
 
 rule "update lands"
@@ -365,6 +412,7 @@ begin
   endif;
   level1[updates[0].addr] := updates[0].value;
   level1_cleared[updates[0].addr] := false;
+  drop_level1_pair();
   outstanding := outstanding - 1;
   pop_update();
 end;
@@ -381,6 +429,9 @@ rule "drain done, clamp"
   power = DRAIN & drained() & !in_reset
 ==>
 begin
+  if tile_queued() | update_count > 0 | !level1_complete() then
+    error "update lost at the clamps";
+  endif;
   clamps := true;
   power := CLAMP;
 end;
@@ -389,8 +440,11 @@ rule "stop slice clock"
   power = CLAMP & !in_reset
 ==>
 begin
-  if link_count > 0 then
-    error "slice clock stopped with packets queued";
+  if tile_queued() then
+    error "slice clock stopped with a tile queued";
+  endif;
+  if DRAIN_WAITS_FOR_CREDITS & link_count > 0 then
+    error "slice clock stopped with a CLEAR queued";
   endif;
   slice_clock := false;
   power := CLOCK_OFF;
@@ -401,6 +455,9 @@ rule "assert slice reset"
 ==>
 begin
   slice_reset := true;
+  if RESET_RESTORES_CREDITS then
+    credits := LINK_ENTRIES;
+  endif;
   power := SLICE_RESET;
 end;
 
@@ -423,7 +480,6 @@ begin
   endif;
   slice_clock := true;
   reset_slice();
-  empty_paths();
   if ACK_FROM_STATE then
     set_ack(true);
   endif;
@@ -434,6 +490,12 @@ rule "open"
   power = WAKE & !in_reset
 ==>
 begin
+  if credits != LINK_ENTRIES then
+    error "link short of credits after power-up";
+  endif;
+  if link_count > 0 | credit_returns > 0 | update_count > 0 | outstanding > 0 | top_count > 0 then
+    error "link not empty after power-up";
+  endif;
   slice_reset := false;
   clamps := false;
   if refill_needed then
@@ -457,6 +519,7 @@ begin
   endif;
   leaf[refill_next] := level1_value(refill_next);
   leaf_cleared[refill_next] := false;
+  drop_leaf_pair();
   if refill_next = ADDRESSES - 1 then
     undefine refill_next;
     refill_needed := false;
@@ -469,9 +532,10 @@ end;
 
 -- block reset
 rule "reset asserted"
-  !in_reset
+  reset_allowed & !in_reset
 ==>
 begin
+  reset_allowed := false;
   in_reset := true;
   power := OFF;
   clamps := true;
@@ -523,16 +587,25 @@ begin
   pwr_req := true;
 end;
 
-rule "remove VDD_SW"
-  pwr_req & pwr_ack & rail_on
-==>
-begin
-  if !(clamps & !slice_clock & slice_reset) then
-    error "VDD_SW removed while a slice runs";
-  endif;
-  rail_on := false;
-  lose_slice_state();
-end;
+-- Slice flops come back from a power cut with any value, so the queue and
+-- the credit register take any count here and only the slice reset clears them.
+ruleset queued: link_count_t; pending: 0..1 do
+  rule "remove VDD_SW"
+    pwr_req & pwr_ack & rail_on
+  ==>
+  begin
+    if !(clamps & !slice_clock & slice_reset) then
+      error "VDD_SW removed while a slice runs";
+    endif;
+    rail_on := false;
+    undefine leaf;
+    undefine leaf_cleared;
+    undefine leaf_pair;
+    undefine link;
+    link_count := queued;
+    credit_returns := pending;
+  end;
+endruleset;
 
 rule "restore VDD_SW"
   pwr_req & pwr_ack & !rail_on
@@ -557,7 +630,20 @@ invariant "leaf matches reference"
   -> forall a: address_t do leaf_value(a) = reference[a] endforall;
 
 invariant "credits balance"
-  credits + link_count + credit_returns = LINK_ENTRIES;
+  !clamps -> credits + link_count + credit_returns = LINK_ENTRIES;
+
+invariant "clamps on while the slice is stopped"
+  (!rail_on | !slice_clock | slice_reset) -> clamps;
+
+-- show that release 1.1 reaches the new cases
+cover "clamps close with a credit out"
+  DRAIN_WAITS_FOR_CREDITS | (power = CLAMP & credits < LINK_ENTRIES);
+
+cover "slice clock stops with a CLEAR queued"
+  DRAIN_WAITS_FOR_CREDITS | (power = CLOCK_OFF & link_count > 0);
+
+cover "credit held low at the clamps"
+  DRAIN_WAITS_FOR_CREDITS | (clamps & rail_on & credits + link_count + credit_returns < LINK_ENTRIES);
 
 liveness "traffic drains"
   nothing_in_flight();

@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/model"
+build=${1:-$root/build/model}
 threads=4
 time_limit=300
 failures=0
@@ -61,7 +61,8 @@ for name in slice_pipeline power_messages; do
   fi
 done
 
-# check that each model rejects a known bad rule
+# check each altered copy: a bad rule must fail with its message, and a
+# variant without a message must pass
 while IFS='|' read -r model setting value message; do
   name=$(echo "${model}_${setting}" | tr 'A-Z' 'a-z')
   sed -E "s/^( *$setting: )[a-z]+;/\1$value;/" "$root/model/$model.m" >"$build/$name.m"
@@ -75,6 +76,16 @@ while IFS='|' read -r model setting value message; do
     failures=$((failures + 1))
     continue
   fi
+  if [ -z "$message" ]; then
+    if run_verifier "$name" && grep -q '^[[:space:]]*No error found' "$build/$name.log"; then
+      echo "model: PASS $name"
+    else
+      grep -A2 'error trace for' "$build/$name.log" | sed 's/^/model:   /'
+      echo "model: FAIL $name (see $build/$name.log)"
+      failures=$((failures + 1))
+    fi
+    continue
+  fi
   run_verifier "$name"
   if grep -A2 'error trace for' "$build/$name.log" | grep -q "$message"; then
     echo "model: PASS $name is rejected with \"$message\""
@@ -86,6 +97,9 @@ done <<'EOF'
 slice_pipeline|FORWARD_FIRST|false|merge lost an update
 power_messages|ACK_FROM_STATE|true|pwr_ack rose without pwr_req
 power_messages|DRAIN_ON_CREDITS|true|update lost at the clamps
+power_messages|RESET_RESTORES_CREDITS|false|link short of credits after power-up
+power_messages|CLEAR_WAITS_FOR_UPDATES|false|CLEAR released ahead of an update
+power_messages|DRAIN_WAITS_FOR_CREDITS|true|
 EOF
 
 # summary
