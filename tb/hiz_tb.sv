@@ -473,7 +473,7 @@ module hiz_tb;
             power_state = POWER_UP;
             progress("pwr_req already low as pwr_ack rises (cycle u)");
           end
-        end else if (cycle > request_high + DRAIN_LIMIT + 4) begin
+        end else if (cycle >= request_high + DRAIN_LIMIT + 4) begin
           if (!power_error)
             fail($sformatf("pwr_ack not high by r+%0d (drain of at most %0d cycles, then d+4)", DRAIN_LIMIT + 4, DRAIN_LIMIT));
           power_error = 1'b1;
