@@ -5,13 +5,19 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci-slice
 .PHONY: synth-slice floorplan-slice place-slice eqcheck-slice early-slice check-floorplan-slice \
   cts-slice route-slice finish-slice views-slice \
-  test-check-floorplan-slice ci-slice picture-slice model clean ci ci-steps function-slice function-top ci-top reset-x test-reset-x signoff signoff-slice signoff-top
+  test-check-floorplan-slice ci-slice picture-slice model clean ci ci-steps function-slice function-top function-eco signoff-eco signoff-tops ci-top reset-x test-reset-x signoff signoff-slice signoff-top
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# Top layout that the own checks, the netlist simulations and the hand-off read
+# TOP_FINAL=hiz_top_eco points them at the release 1.1 ECO of the top.
+TOP_FINAL ?= hiz_top
+level_dir = $(BUILD)/$(if $(filter hiz_top,$(1)),$(TOP_FINAL),$(1))
+
 include tools/tools.mk
+-include mk/eco_goals.mk
 -include mk/handoff.mk
 -include flow/hiz_top/block.mk
 -include mk/own_checks.mk
@@ -206,6 +212,10 @@ function-top:
 	signoff run signoff/hiz_top.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/function_hiz_top
 
+function-eco: eco-source
+	signoff run signoff/hiz_top_eco.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff/function_hiz_top_eco
+
 ci-top: early-top check-floorplan-top test-check-floorplan-top
 
 # Four-state reset check of the RTL, and its fault case with an unknown input
@@ -226,7 +236,7 @@ test-reset-x: $(XPROP)/files.f
 	else echo "test: FAIL, the reset check passed an unknown input"; exit 1; fi
 
 # Continuous integration
-CI_STEPS := check-tools function-slice function-top reset-x test-reset-x ci-slice ci-top
+CI_STEPS := check-tools function-slice function-top function-eco reset-x test-reset-x ci-slice ci-top
 ci: $(CI_STEPS)
 
 ci-steps:
@@ -235,8 +245,11 @@ ci-steps:
 # Sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each,
 # then the project's own checks; every step and every check within a step runs, and the target fails if any failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-SIGNOFF_STEPS := signoff-slice signoff-top timing-summary test-timing-summary reset-x own-checks test-own-checks \
-  netlist-sims check-handoff test-check-handoff
+# Release 1.1 signs off the top of release 1.0 and its ECO side by side, and the own checks, the netlist
+# simulations and the hand-off then read the changed top (TOP_FINAL=hiz_top_eco).
+SIGNOFF_STEPS := signoff-slice signoff-tops timing-summary test-timing-summary reset-x own-checks test-own-checks \
+  netlist-sims check-handoff test-check-handoff bench-seeds-eco
+SIGNOFF_TOP_FINAL = hiz_top_eco
 SIGNOFF_ARGS ?=
 signoff-slice: views-slice
 	signoff run signoff/hiz_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
@@ -244,10 +257,17 @@ signoff-slice: views-slice
 signoff-top: finish-top
 	signoff run signoff/hiz_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
+signoff-eco: finish-eco synth-eco views-eco
+	signoff run signoff/hiz_top_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+
+# Both tops are built first, and their sign-offs then run at once on half the threads each.
+signoff-tops: finish-top finish-eco synth-eco views-eco
+	@$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-eco NUM_CORES=$$(( ($(NUM_CORES) + 1) / 2 ))
+
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: step $$step"; \
-	  $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) -k --no-print-directory $$step TOP_FINAL=$(SIGNOFF_TOP_FINAL) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 

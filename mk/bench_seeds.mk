@@ -1,16 +1,17 @@
 # Seed sweep of the top's testbench on the RTL
 
-.PHONY: bench-seeds
+.PHONY: bench-seeds bench-seeds-eco
 
 # The root Makefile sets BUILD after this file is read, and rules need it at once.
 BENCH_SEEDS_DIR := $(or $(BUILD),build)/bench-seeds
+BENCH_SEEDS_DESIGN ?= design.json
 BENCH_SEEDS_MIXED = $(shell seq 1 120)
 BENCH_SEEDS_RESET = $(shell seq 1 40)
 BENCH_SEEDS_PERIOD = 0.9433
 
-$(BENCH_SEEDS_DIR)/files.f: design.json $(wildcard macros/*.sv)
+$(BENCH_SEEDS_DIR)/files.f: $(BENCH_SEEDS_DESIGN) $(wildcard macros/*.sv)
 	mkdir -p $(BENCH_SEEDS_DIR)
-	{ python3 -c "import json; d = json.load(open('design.json')); print('\\n'.join(d['files'] + d['bench']['files']))"; \
+	{ python3 -c "import json; d = json.load(open('$(BENCH_SEEDS_DESIGN)')); print('\\n'.join(d['files'] + d['bench']['files']))"; \
 	  ls macros/*.sv; } > $@
 
 # Run every seed and list those that fail
@@ -26,3 +27,7 @@ bench-seeds: $(BENCH_SEEDS_DIR)/files.f
 	done; \
 	if [ $$status -eq 0 ]; then echo "bench-seeds: PASS, $$runs runs"; \
 	else echo "bench-seeds: FAIL,$$failed of $$runs runs"; fi; exit $$status
+
+# The same sweep on the patched sources of the release 1.1 ECO
+bench-seeds-eco: eco-source
+	@$(MAKE) --no-print-directory bench-seeds BENCH_SEEDS_DESIGN=eco/design.json BENCH_SEEDS_DIR=$(BENCH_SEEDS_DIR)-eco

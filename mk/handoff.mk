@@ -21,10 +21,10 @@ HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain)
 
 # Files of the hand-off, each as name=source
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS), \
-  $(level).gds=$(BUILD)/$(level)/final.gds $(level).v=$(BUILD)/$(level)/final.v \
-  $(level).lef=$(BUILD)/$(level)/views/$(level).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib=$(BUILD)/$(level)/views/$(level)_$(corner).lib \
-    $(level)_$(corner).spef=$(BUILD)/$(level)/views/$(level)_$(corner).spef) \
+  $(level).gds=$(call level_dir,$(level))/final.gds $(level).v=$(call level_dir,$(level))/final.v \
+  $(level).lef=$(call level_dir,$(level))/views/$(level).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib=$(call level_dir,$(level))/views/$(level)_$(corner).lib \
+    $(level)_$(corner).spef=$(call level_dir,$(level))/views/$(level)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc=$(HANDOFF_WORK)/$(level)_$(mode).sdc)) \
   hiz_top.upf=upf/hiz_top.upf
 handoff_sources = $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry))))
@@ -35,16 +35,16 @@ handoff_sources = $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entr
 # parasitics and written back by write_sdc as plain, self-contained SDC.
 HANDOFF_SDC_LIBS_hiz_slice = $(LIB_FILES) $(SLICE_MACRO_LIBS)
 HANDOFF_SDC_LIBS_hiz_top = $(LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz_slice/views/hiz_slice_slow.lib
-HANDOFF_SDC_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.odb \
-  $(BUILD)/$(level)/views/$(level)_slow.spef $(wildcard constraints/$(level)/*.sdc)) \
+HANDOFF_SDC_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call level_dir,$(level))/final.odb \
+  $(call level_dir,$(level))/views/$(level)_slow.spef $(wildcard constraints/$(level)/*.sdc)) \
   $(BUILD)/hiz_slice/views/hiz_slice_slow.lib /opt/signoff/sdc.tcl scripts/write_sdc.tcl
-handoff_sdc_env = env HANDOFF_THREADS=$(HANDOFF_THREADS) ODB_FILE=$(BUILD)/$(1)/final.odb \
-  CORNER_LIB_FILES="$(HANDOFF_SDC_LIBS_$(1))" SPEF_FILE=$(BUILD)/$(1)/views/$(1)_slow.spef \
+handoff_sdc_env = env HANDOFF_THREADS=$(HANDOFF_THREADS) ODB_FILE=$(call level_dir,$(1))/final.odb \
+  CORNER_LIB_FILES="$(HANDOFF_SDC_LIBS_$(1))" SPEF_FILE=$(call level_dir,$(1))/views/$(1)_slow.spef \
   MODE_SDC=constraints/$(1)/$(2).sdc SDC_OUT=$(HANDOFF_WORK)/$(1)_$(2).sdc
 
 # Write the mode constraints, then copy the views and list them in the manifest
 # A missing manifest means the folder was removed, so the copy runs again whatever the stamp says.
-handoff: finish-top views-slice views-top
+handoff: finish-top views-slice views-top $(if $(filter hiz_top_eco,$(TOP_FINAL)),views-eco)
 	@mkdir -p $(HANDOFF_WORK)
 	$(call stage,$(HANDOFF_WORK)/sdc.stamp,$(HANDOFF_SDC_INPUTS), \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \

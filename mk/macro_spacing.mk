@@ -3,17 +3,17 @@
 .PHONY: check-macro-spacing test-check-macro-spacing
 
 # Every variable here is read in recipes alone, so the file can be included before BUILD and PLATFORM_DIR are set.
-MACRO_SPACING = $(or $(BUILD),build)/own_checks/macro_spacing
+MACRO_SPACING = $(OWN)/macro_spacing
 MACRO_SPACING_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_SPACING_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
 MACRO_SPACING_SUB_DEFS_hiz_slice =
 MACRO_SPACING_SUB_DEFS_hiz_top = hiz_slice=$(BUILD)/hiz_slice/final.def
 
 # $(1) level
-macro_spacing_inputs = $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(MACRO_SPACING_DECK) $(MACRO_SPACING_LEFS) \
+macro_spacing_inputs = $(call level_dir,$(1))/final.def $(call level_dir,$(1))/final.gds $(MACRO_SPACING_DECK) $(MACRO_SPACING_LEFS) \
   $(foreach entry,$(MACRO_SPACING_SUB_DEFS_$(1)),$(lastword $(subst =, ,$(entry))))
 macro_spacing_env = env OWN_THREADS=$(OWN_THREADS) LEVEL=$(1) WORK_DIR=$(MACRO_SPACING) FAULTS_SHOWN=20 \
-  DEF_FILE=$(BUILD)/$(1)/final.def GDS_FILE=$(BUILD)/$(1)/final.gds SUB_DEFS="$(MACRO_SPACING_SUB_DEFS_$(1))" \
+  DEF_FILE=$(call level_dir,$(1))/final.def GDS_FILE=$(call level_dir,$(1))/final.gds SUB_DEFS="$(MACRO_SPACING_SUB_DEFS_$(1))" \
   DRC_DECK=$(MACRO_SPACING_DECK) MACRO_LEFS="$(MACRO_SPACING_LEFS)"
 macro_spacing_run = $(or $(PYTHON_EXE),$(error PYTHON_EXE is not set)) scripts/check_macro_spacing.py
 

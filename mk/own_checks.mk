@@ -55,8 +55,8 @@ endef
 # SLVT share at each level
 check-slvt: $(addprefix check-slvt-,$(OWN_LEVELS))
 check-slvt-%:
-	$(call own_run,$(OWN)/slvt_$*.log,$(BUILD)/$*/final.odb, \
-	  env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$(BUILD)/$*/final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	$(call own_run,$(OWN)/slvt_$*.log,$(call level_dir,$*)/final.odb, \
+	  env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$(call level_dir,$*)/final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  $(PNR_RUN) scripts/check_slvt.tcl)
 
 test-check-slvt:
@@ -68,8 +68,8 @@ test-check-slvt:
 # Slice utilization, and the channels between slices at the top
 check-partitions: $(addprefix check-partitions-,$(OWN_LEVELS))
 check-partitions-%:
-	$(call own_run,$(OWN)/partitions_$*.log,$(BUILD)/$*/final.odb, \
-	  env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$(BUILD)/$*/final.odb $(PARTITION_ENV) \
+	$(call own_run,$(OWN)/partitions_$*.log,$(call level_dir,$*)/final.odb, \
+	  env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$(call level_dir,$*)/final.odb $(PARTITION_ENV) \
 	  $(PNR_RUN) scripts/check_partitions.tcl)
 
 test-check-partitions: test-check-partitions-hiz_slice test-check-partitions-hiz_top
@@ -77,18 +77,18 @@ test-check-partitions-hiz_slice: PARTITION_FAULTS = "utilization"
 test-check-partitions-hiz_top: PARTITION_FAULTS = "channel between u_slice0 and u_slice1"
 test-check-partitions-%:
 	$(call own_test,$(OWN)/test_partitions_$*.log,$(PARTITION_FAULTS), \
-	  env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$(BUILD)/$*/final.odb $(PARTITION_ENV) \
+	  env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$(call level_dir,$*)/final.odb $(PARTITION_ENV) \
 	  CHECK_CASE=tests/cases/partition_faults.tcl \
 	  $(PNR_RUN) scripts/check_partitions.tcl)
 
 # Extract the top's final parasitics
-$(OWN)/hiz_top.spef: $(OWN_BUILD)/hiz_top/final.odb
+$(OWN)/hiz_top.spef: $(OWN_BUILD)/$(TOP_FINAL)/final.odb
 	@mkdir -p $(OWN)
 	env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$< SPEF_FILE=$@ $(PNR_RUN) scripts/write_spef.tcl > $(OWN)/spef_hiz_top.log 2>&1
 
 # Clock-path slew at each level, corner and mode, one session each
 # $(1) level, $(2) corner, $(3) mode
-clock_slew_env = env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$(BUILD)/$(1)/final.odb CORNER=$(2) MODE=$(3) \
+clock_slew_env = env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$(call level_dir,$(1))/final.odb CORNER=$(2) MODE=$(3) \
   CORNER_LIB_FILES="$(call OWN_LIBS_$(1),$(2))" SPEF_FILE=$(call OWN_SPEF_$(1),$(2)) \
   MODE_SDC=constraints/$(1)/$(3).sdc SCRATCH_DIR=$(OWN)/sdc FAULTS_SHOWN=10
 
@@ -113,13 +113,13 @@ flat_env = env OWN_THREADS=$(OWN_THREADS) CORNER=$(1) MODE=$(2) SCRATCH_DIR=$(OW
   CELL_LEFS="$(TECH_LEF) $(SC_LEF) $(SLICE_MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
   CORNER_LIB_FILES="$(SLICE_CORNER_LIBS_$(1)) $(SLICE_MACRO_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib" \
   SLICE_DESIGN=hiz_slice TOP_DESIGN=hiz_top \
-  SLICE_NETLIST=$(BUILD)/hiz_slice/final.v TOP_NETLIST=$(BUILD)/hiz_top/final.v \
+  SLICE_NETLIST=$(BUILD)/hiz_slice/final.v TOP_NETLIST=$(BUILD)/$(TOP_FINAL)/final.v \
   SLICE_SPEF=$(BUILD)/hiz_slice/views/hiz_slice_$(1).spef TOP_SPEF=$(OWN)/hiz_top.spef \
   MODE_SDC=constraints/hiz_top/$(2).sdc EXTRA_SDC=constraints/hiz_slice/variation.sdc
 
 flat-timing: $(OWN)/hiz_top.spef
 	@mkdir -p $(OWN); status=0; start=$$(date +%s); \
-	for file in $(BUILD)/hiz_slice/final.v $(BUILD)/hiz_top/final.v; do \
+	for file in $(BUILD)/hiz_slice/final.v $(BUILD)/$(TOP_FINAL)/final.v; do \
 	  [ -f $$file ] || { echo "own checks: $$file is missing"; exit 1; }; \
 	done; \
 	$(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES), \

@@ -162,7 +162,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
   realpath "$slice_netlist"
   realpath "$top_netlist"
   echo "$root/tb/hiz_model.sv"
-  echo "$root/tests/netlist/hiz_top_power_tb.sv"
+  realpath "${POWER_TB:-$root/tests/netlist/hiz_top_power_tb.sv}"
 } > "$work/files.f"
 
 # Run the power-down
