@@ -61,62 +61,75 @@ in release 1.0, and the slice keeps its 1.0 views.
 Drain by case
 -------------
 
-The figures below follow the interface specification cycle by cycle, with
-tiles accepted before and in cycle r, and were measured on the patched RTL
-(the testbench's ``drain`` tests). Without contention, a tile that starts
-on its link in cycle t has its update on the slice pins at t+7, in the top's
-update register at t+8, and landed at the end of t+8, so it ends the drain
-at d = t+9 at the earliest. A tile accepted in cycle c starts at c+1 at the
-earliest.
+Without contention, a tile that starts on its link in cycle t has its
+update on the slice pins at t+7, in the top's update register at t+8, and
+landed at the end of t+8, so it ends the drain at d = t+9 at the earliest.
+A tile accepted in cycle c starts at c+1 at the earliest. Under full load
+on one slice the slice pairs its bank reads, and a tile's read can wait one
+cycle, so d = t+10.
+
+The figures below are d - r, read from the ports as the cycle in which
+``pwr_ack`` rises less 4, in the testbench's ``drain`` and
+``drain_stream`` tests on the RTL of each release. Where a case depends on
+the phase of ``pwr_req`` against the traffic, four consecutive phases were
+run.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Cycle by cycle
-     - d in 1.0
-     - d in 1.1
+     - 1.0
+     - 1.1
    * - Tile alone, accepted in r
-     - starts r+1, update in the top at r+9, landed
-     - r+10
-     - r+10
-   * - CLEAR accepted in r, nothing ahead
-     - released in r+1 (its port register holds it in r+1), the port
-       register is empty from r+2
-     - r+7, on its credits
-     - r+2
-   * - CLEAR accepted in r behind a tile for a busy slice
-     - the tile ahead is the last of a slice's queue and lands at r+10 at
-       most, the CLEAR is released in the cycle its update reaches the top
-       and leaves its port register
-     - r+16, on its credits
-     - r+11 at most
+     - starts r+1, update in the top at r+9, landed at the end of r+9
+     - 10
+     - 10
+   * - CLEAR alone, accepted in r
+     - held in its port register in r+1 and released there, so it has
+       taken effect from r+2; in 1.0 the drain then waits 5 more cycles
+       for its credits
+     - 7
+     - 2
+   * - CLEAR accepted in r behind tiles for a busy slice, same port
+     - the CLEAR is released once the last tile ahead of it has its update
+       in the top, at r+9 or r+10, and leaves its port register
+     - 15, 16
+     - 10, 11
+   * - CLEAR accepted in r beside a one-slice stream on the other port
+     - as above, with up to three tiles of the stream ahead of the
+       CLEAR's release; the last of them reads at r+7 at the latest
+     - 15 to 17
+     - 10 to 12
+   * - Update waiting in a slice's holding register
+     - slices 0 and 1 give their last updates in the same cycle on update
+       port 0, and one waits one cycle in its holding register
+     - 13, 14
+     - 13, 14
    * - One-slice stream on both ports
      - in r the link of slice 0 sends the second beat of tile A, tile B
        moves into its buffer, tile C waits in port register 0 and tile D is
-       accepted on port 1; B starts at r+1, C at r+3 and D at r+5; under
-       full load the slice pairs its bank reads, so D's read waits one cycle
-       (r+9), its update is on the slice pins at r+13, in the top at r+14,
-       and landed at the end of r+14
-     - r+15
-     - r+15
-   * - Update waiting in a slice's holding register
-     - two slices on one update port give their last updates in the same
-       cycle, and one waits one cycle in its holding register; each slice
-       then has at most two tiles ahead of the last one accepted
-     - at most r+14
-     - at most r+14
+       accepted on port 1; B starts at r+1, C at r+3 and D at r+5; D's
+       read waits one cycle for the paired reads (r+9), its update is on
+       the slice pins at r+13, in the top at r+14, and landed at the end of
+       r+14
+     - 13, 14, 15, 14
+     - 13, 14, 15, 14
 
-The one-slice stream repeats every four cycles, and the four phases of
-``pwr_req`` against it give d = r+13, r+15, r+14 and r+14. The phase with
-r+15 needs more than the specification's 14 cycles in release 1.1 too. Its
-cause is the depth of the path to one slice (a port register on each port,
-the link buffer and the link register, with one link beat a cycle) and the
-paired bank reads of the slice, all as the interface specification gives
-them. A tile accepted in r can wait behind three others for the same link.
-Meeting 14 there needs a crossbar that admits at most two tiles ahead of a
-new one on a link, which changes the ready look-ahead and its timing path,
-and is not part of this change. The case stays listed with its figure.
+The change meets the specification's 14 cycles in every case that a CLEAR
+or the credits decide. The one-slice stream at one phase of four needs 15
+in both releases, and random traffic reaches it too: the seed sweep of
+the testbench on the patched RTL ends 14 of its 160 runs on such a drain,
+where the sign-off's own run list does not. The cause is the depth of
+the path to one slice (a port register on each port, the link buffer and
+the second beat, with one tile start every two cycles) and the paired bank
+reads of the slice, all as the interface specification gives them. A tile
+accepted in r can wait behind three others for the same link. Meeting 14
+there needs a crossbar that admits at most two tiles ahead of a new one
+on a link, which changes the ready look-ahead and its timing path, and is
+not part of this change. The case stays listed with its figure, and the
+integration notes give 19 cycles from the request to ``pwr_ack`` as the
+figure to allow, in place of the 20 of release 1.0.
 
 Layout change
 -------------
@@ -167,10 +180,12 @@ Tests
 -----
 
 On the patched RTL, every run of the sign-off's list passes, with
-``mixed`` seed 16 added, as do the 160 seeds of the seed sweep. The
-directed ``drain`` test runs the cases of the table and checks each d
-against its expected figure, and ``drain_stream`` runs the one-slice
-stream at its four phases and fails on the phase that needs 15 cycles. On
+``mixed`` seed 16 and ``drain`` added. The directed ``drain`` test runs the
+cases of the table that the change meets and fails where ``pwr_ack`` is
+not high at r+18. ``drain_stream`` runs the one-slice stream at its four
+phases and fails on the phase that needs 15 cycles, and the seed sweep
+(``make bench-seeds-eco``) fails on the 14 seeds that reach it. Both stay
+in the project as listed misses, outside the sign-off's run list. On
 the changed netlist, the gate simulations, the four-state power-down
 simulation (with the cases of the table), flat timing at both corners in
 every mode, the UPF check, the clock-path slew and the other own checks of

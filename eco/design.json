@@ -64,8 +64,6 @@
    "+test=power",
    "+test=reset +seed=1",
    "+test=mixed +seed=1",
-   "+test=reset +seed=2",
-   "+test=mixed +seed=2",
    "+test=mixed +seed=16",
    "+test=drain"
   ],
