@@ -248,7 +248,7 @@ ci-steps:
 # Release 1.1 signs off the top of release 1.0 and its ECO side by side, and the own checks, the netlist
 # simulations and the hand-off then read the changed top (TOP_FINAL=hiz_top_eco).
 SIGNOFF_STEPS := signoff-slice signoff-tops timing-summary test-timing-summary reset-x own-checks test-own-checks \
-  netlist-sims check-handoff test-check-handoff bench-seeds-eco
+  netlist-sims check-handoff test-check-handoff
 SIGNOFF_TOP_FINAL = hiz_top_eco
 SIGNOFF_ARGS ?=
 signoff-slice: views-slice

@@ -1,6 +1,6 @@
 # Seed sweep of the top's testbench on the RTL
 
-.PHONY: bench-seeds bench-seeds-eco
+.PHONY: bench-seeds bench-seeds-eco bench-drain-stream
 
 # The root Makefile sets BUILD after this file is read, and rules need it at once.
 BENCH_SEEDS_DIR := $(or $(BUILD),build)/bench-seeds
@@ -31,3 +31,14 @@ bench-seeds: $(BENCH_SEEDS_DIR)/files.f
 # The same sweep on the patched sources of the release 1.1 ECO
 bench-seeds-eco: eco-source
 	@$(MAKE) --no-print-directory bench-seeds BENCH_SEEDS_DESIGN=eco/design.json BENCH_SEEDS_DIR=$(BENCH_SEEDS_DIR)-eco
+
+# The one-slice stream at four phases of the request, on the patched sources
+# One phase drains in 15 cycles against the specification's 14, so this run fails and is listed as a miss.
+bench-drain-stream: eco-source
+	@$(MAKE) --no-print-directory $(BENCH_SEEDS_DIR)-eco/files.f BENCH_SEEDS_DESIGN=eco/design.json \
+	  BENCH_SEEDS_DIR=$(BENCH_SEEDS_DIR)-eco
+	@$(call sim_run,hiz_tb,$(BENCH_SEEDS_DIR)-eco/files.f,+test=drain_stream +period_ns=$(BENCH_SEEDS_PERIOD)) \
+	  > $(BENCH_SEEDS_DIR)-eco/drain_stream.log 2>&1; code=$$?; \
+	grep -E '^drain|FIGURE|BENCH' $(BENCH_SEEDS_DIR)-eco/drain_stream.log; \
+	if [ $$code -eq 0 ] && tail -n 3 $(BENCH_SEEDS_DIR)-eco/drain_stream.log | grep -q '^BENCH PASS'; then \
+	  echo "bench-drain-stream: PASS"; else echo "bench-drain-stream: FAIL"; exit 1; fi
