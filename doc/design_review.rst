@@ -133,8 +133,86 @@ run that shows the fix. Test names are the testbench's ``+test=`` runs.
        CLEAR's credits from all four links and ends at r+16, with
        ``pwr_ack`` at r+20. The specification gives at most 14 cycles.
      - minor
-     - Not fixed, because the RTL is frozen. The miss is listed in the open
-       items, and the integration notes tell you to allow 20 cycles.
-     - ``make bench-seeds`` fails on ``mixed`` with seed 16 (run
-       bench_seeds_1). The netlist power-down simulation's one-slice worst
+     - Fixed in release 1.1 by an ECO: the drain no longer waits for
+       returned credits. The one-slice stream's 15 cycles remain (E3).
+     - ``make bench-seeds`` fails on ``mixed`` with seed 16 on the RTL of
+       release 1.0 (run bench_seeds_1); the ECO's run list holds that seed
+       and passes it. The netlist power-down simulation's one-slice worst
        cases drain in up to 15 cycles.
+
+Release 1.1 drain change
+------------------------
+
+The plan of the release 1.1 drain change was reviewed against the
+requirements by a reviewer who had no part in it and who had only the
+requirements, the change's plan and the interface specification. Each
+row gives a case that the reviewer worked cycle by cycle, and the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Tiles for slices 0 and 1 are accepted in one cycle and a CLEAR in
+       the next. The CLEAR is released once both updates are in the top's
+       update registers, while one of them still waits in its level-2
+       holding register, so the plan's text lets that update widen its
+       block and the bin after the CLEAR.
+     - minor
+     - The RTL already discards held level-2 updates when a CLEAR takes
+       effect. The specification (section Levels in the top) now says so.
+     - ``drain``, case of a CLEAR over a held update, with block and bin
+       queries after the window.
+   * - E2
+     - A CLEAR accepted in r on the other port beside a one-slice stream
+       waits for three tiles of the stream and is released at r+11, so
+       d = r+12, where the plan gave r+11 at most.
+     - minor
+     - The plan's table now gives the measured figures for both ports
+       (10 to 12 cycles in 1.1, 15 to 17 in 1.0).
+     - ``drain``, both CLEAR cases at four phases each.
+   * - E3
+     - Four tiles for one idle slice, two in r-1 and two in r, drain in
+       16 cycles if a link can start one tile and buffer another in the
+       same cycle.
+     - minor
+     - A link takes one tile from the port registers a cycle, so that
+       burst drains in 13. The specification (section Interleave and
+       throughput) now states the rule. The one-slice stream still drains
+       in 15 at one phase, which stays listed.
+     - ``drain``, burst case; ``make bench-drain-stream`` fails on the
+       15-cycle phase (listed miss).
+   * - E4
+     - After a drain that ends while a CLEAR's credit is out, nothing
+       showed that the slice reset sets each link's credit count back to
+       four, and a link short of credits would stall the first CLEAR after
+       power-up.
+     - major
+     - The link's credit counter is loaded by the slice reset, as the
+       specification (section Slice partition ports) states. The
+       power-message model now removes the credit at power-down and checks
+       four credits after power-up; a variant without the reload fails.
+     - ``drain``, CLEAR-only drain followed by a power-up, a CLEAR and
+       five tiles into each slice; ``make model``.
+   * - E5
+     - With only a CLEAR accepted, the specification's d (tiles landed)
+       is r+1, while the plan's drain waits for the CLEAR to leave its
+       port register (r+2).
+     - minor
+     - The specification's d now also waits for every accepted CLEAR to
+       take effect in the top.
+     - ``drain``, CLEAR alone (d = r+2).
+   * - E6
+     - The plan did not say that the RTL and test changes are patches on
+       a copy, how the 1.0 database is rebuilt, which targets the change
+       has, or what happens to the fill beside the new gates.
+     - minor
+     - The plan's section Layout change now gives them.
+     - ``make signoff`` builds release 1.0 and applies the change
+       (release run of 1.1).
+

@@ -508,15 +508,18 @@ so that its input queue stays full.
      - u+268
      - u+268
 
-Allow 20 cycles from ``pwr_req`` high to ``pwr_ack`` high. Under the
-one-slice stream of run signoff_release_3 the drain took 15 cycles, one more
-than the interface specification gives, and the later steps kept their
-distances from d. Under the row-major stream at two tiles a cycle it took
-12 and 13 cycles. The longest drain seen is 16 cycles, with ``pwr_ack`` at
-r+20, in the RTL testbench's mixed run with seed 16 (``make bench-seeds``,
-run bench_seeds_1). There a CLEAR accepted in cycle r waits behind a tile
-for a busy slice, and once it leaves, the drain waits for its credits to
-come back from all four links. A power-up always takes 267 cycles from ``pwr_req`` low
+Allow 19 cycles from ``pwr_req`` high to ``pwr_ack`` high. Release 1.1
+ends the drain as soon as every accepted tile has landed and every accepted
+CLEAR has taken effect, without waiting for the slices to return link
+credits. A CLEAR then drains in 2 cycles alone and in at most 12 behind
+tiles for a busy slice, where release 1.0 took up to 17 and let ``pwr_ack``
+rise at r+21. A stream into one slice on both ports still drains in 15
+cycles at one phase of four, one more than the interface specification
+gives, because a tile accepted in r can wait behind three others for the
+same link. Random traffic reaches that case in 14 of the 160 runs of the
+testbench's seed sweep. The figures are from the testbench's ``drain`` and
+``drain_stream`` tests on the patched RTL (release 1.1, ``make
+bench-drain-stream``). A power-up always takes 267 cycles from ``pwr_req`` low
 to ``pwr_ack`` low.
 
 Queries are answered in every phase, and ``qry_ready`` stayed high

@@ -30,18 +30,19 @@ Both runs use four threads. The times are wall-clock times of one run of
      - 116 s
      - no error
    * - ``power_messages``
-     - 2,222,651
-     - 9,671,081
-     - 30 s
+     - 1,590,460
+     - 6,111,930
+     - 67 s
      - no error
 
 Most of the slice model's time goes into the liveness proof, which runs on
 one thread after the search.
 
-The script also runs three altered copies of the models, each with one rule
-changed to a reading of the specification that the models rejected (see
-Counterexamples). Each copy must fail with its own message, so you can see
-that the checks catch a bad rule.
+The script also runs altered copies of the models. Each of the first five
+has one rule changed to a reading of the specification that the models
+reject (see Counterexamples), and must fail with its own message, so you
+can see that the checks catch a bad rule. The last copy follows the drain
+rule of release 1.0 and must pass (1,589,998 states in 73 s).
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +57,21 @@ that the checks catch a bad rule.
      - ``ACK_FROM_STATE`` true: ``pwr_ack`` is high in every power-up state
      - ``pwr_ack rose without pwr_req`` after 49 states
    * - ``power_messages_drain_on_credits``
-     - ``DRAIN_ON_CREDITS`` true: the drain ends when every credit is back
-     - ``update lost at the clamps`` after 23,716 states
+     - ``DRAIN_ON_CREDITS`` true: the drain ends when every credit is back,
+       whatever updates are outstanding
+     - ``update lost at the clamps`` after 9,586 states
+   * - ``power_messages_reset_restores_credits``
+     - ``RESET_RESTORES_CREDITS`` false: the slice reset leaves the link's
+       credit count as it is
+     - ``link short of credits after power-up`` after 123,749 states
+   * - ``power_messages_clear_waits_for_updates``
+     - ``CLEAR_WAITS_FOR_UPDATES`` false: a CLEAR is released without
+       waiting for earlier updates
+     - ``CLEAR released ahead of an update`` after 1,991 states
+   * - ``power_messages_drain_waits_for_credits``
+     - ``DRAIN_WAITS_FOR_CREDITS`` true: the drain of release 1.0, which
+       also waits for every credit
+     - none, the copy must pass
 
 Slice pipeline model
 --------------------
@@ -148,7 +162,11 @@ The model contains:
   release, wake, open, refill, done) and the refill of every leaf tile from
   level 1;
 - the block reset, which may be asserted in any state and released in any
-  state, during which ``pwr_ack`` follows ``pwr_req``.
+  state, during which ``pwr_ack`` follows ``pwr_req``. A run takes at most
+  one block reset, chosen at its start, so that the liveness properties
+  cannot be met by a reset alone;
+- the removal of VDD_SW, after which the slice's queue count and credit
+  register come back with any value until the slice reset clears them.
 
 The size is one tile address and depths 0 to 2, and a tile is one value, its
 bound. Level 2, the bin and queries are left out, because they follow
@@ -200,6 +218,9 @@ choices. Each one needs a sentence in the specification.
   low (see Counterexamples).
 - The drain ends when no update is outstanding, not when every credit is
   back, because a credit returns before its tile's update leaves the slice.
+  A CLEAR's credit can therefore still be out when the drain ends (release
+  1.1). The clamps then drop that credit, and the slice reset sets the
+  link's count back to four, which the model checks after every power-up.
 - The slice's CLEAR rule is safe without the top's rule that a CLEAR is sent
   only to an empty slice. The model of the slice lets a CLEAR follow a tile
   directly, and no error is found.
@@ -291,6 +312,12 @@ Cycle numbers count from the first cycle of each case.
      - ``pwr_ack`` falls no later than the first cycle after reset and stays
        low. The slices power up without a refill and every tile reads as the
        full range.
+   * - CLEAR in the cycle of the request
+     - Accept a CLEAR in the cycle in which ``pwr_req`` is sampled high,
+       power the slices down and up, then send a CLEAR and five tiles into
+       each slice back to back.
+     - The drain ends in 2 cycles, and every tile after the power-up is
+       accepted and answered, so no link is short of a credit.
    * - power-down right behind a tile
      - Accept a tile on ``fp0`` in cycle 0 and raise ``pwr_req`` so that it
        is sampled in cycle 0. Complete the handshake and power the slices up.
