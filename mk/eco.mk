@@ -53,9 +53,11 @@ views-eco: finish-eco
 
 eco: views-eco synth-eco
 
+# The new gates and the nets routed again, around the changed inverter
 picture-eco: finish-eco
 	mkdir -p doc/images
 	env $(TOP_ENV) PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(CURDIR)/doc/images/hiz_top_eco.png \
-	  PICTURE_LAYERS="M8 M9" PICTURE_WIDTH=640 $(VIEWER) -gui flow/hiz_top/picture.tcl
+	  PICTURE_NETS="$$(sed -n 's/^set eco_ready_net {\(.*\)}/\1/p; s/^set eco_kept_nets {\(.*\)}/\1/p' $(ECO)/eco_nets.tcl) eco_drain_partial eco_drain_ready" \
+	  PICTURE_WIDTH=480 $(VIEWER) -gui flow/hiz_top/picture_eco.tcl
 
 CLEAN_DIRS += $(ECO)
