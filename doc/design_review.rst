@@ -181,12 +181,15 @@ row gives a case that the reviewer worked cycle by cycle, and the outcome.
        16 cycles if a link can start one tile and buffer another in the
        same cycle.
      - minor
-     - A link takes one tile from the port registers a cycle, so that
-       burst drains in 13. The specification (section Interleave and
-       throughput) now states the rule. The one-slice stream still drains
-       in 15 at one phase, which stays listed.
-     - ``drain``, burst case; ``make bench-drain-stream`` fails on the
-       15-cycle phase (listed miss).
+     - A link takes one tile from the port registers a cycle, and port 1
+       is not ready in r behind the second tile, so that burst drains in
+       13. The specification (section Interleave and throughput) now
+       states the rule. Four tiles offered at the ports' rate, the last in
+       r, and the one-slice stream at one phase of four still drain in 15,
+       which stays listed.
+     - ``drain``, burst case (d = r+13); ``make bench-drain-stream`` runs
+       the four-tile burst and the stream and fails on both at r+15
+       (listed miss).
    * - E4
      - After a drain that ends while a CLEAR's credit is out, nothing
        showed that the slice reset sets each link's credit count back to

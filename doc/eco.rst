@@ -106,6 +106,23 @@ run.
        port 0, and one waits one cycle in its holding register
      - 13, 14
      - 13, 14
+   * - CLEAR over a held level-2 update
+     - tiles for slices 0 and 1 in one cycle and a CLEAR 1 to 10 cycles
+       later, with ``pwr_req`` sampled in the cycle of the CLEAR; the CLEAR
+       discards the update still held for level 2
+     - 7 to 14
+     - 2 to 9
+   * - Two tiles for one idle slice in r-1 and two more offered in r
+     - port 1 is not ready in r behind the second tile, so three tiles
+       drain
+     - 13
+     - 13
+   * - Four tiles for one idle slice as fast as the ports take them, the
+       last in r
+     - the fourth tile is the third behind the link's first, as in the
+       stream below
+     - 15
+     - 15
    * - One-slice stream on both ports
      - in r the link of slice 0 sends the second beat of tile A, tile B
        moves into its buffer, tile C waits in port register 0 and tile D is
@@ -117,8 +134,9 @@ run.
      - 13, 14, 15, 14
 
 The change meets the specification's 14 cycles in every case that a CLEAR
-or the credits decide. The one-slice stream at one phase of four needs 15
-in both releases, and random traffic reaches it too: the seed sweep of
+or the credits decide. Four tiles for one slice at the ports' rate, and
+the one-slice stream at one phase of four, need 15 in both releases, and
+random traffic reaches that case too: the seed sweep of
 the testbench on the patched RTL ends 14 of its 160 runs on such a drain,
 where the sign-off's own run list does not. The cause is the depth of
 the path to one slice (a port register on each port, the link buffer and
