@@ -44,3 +44,5 @@ signoff_release_3,0e70bd7,make signoff from a clean checkout (top),76.3,0.0,10.6
 drc_retry_1,40646f1,signoff drc alone on both levels (version 1.6d),,,,,640,,
 signoff_release_4,82c853c,make signoff from a clean checkout (top),76.3,0.0,10.6,0,0,,42196
 bench_seeds_1,82c853c,testbench seed sweep on the RTL (160 runs; mixed seed 16 fails),,,,,,,
+bench_seeds_2,6999890,testbench seed sweep with the exact drain bound (14 of 160 fail on 1.0 and on 1.1),,,,,,,
+eco_drain_1,844e9d1,drain ECO on the routed 1.0 top and its sign-off in parts (2 cells added, 9 nets rerouted),76.3,0.0,10.6,0,,,42198
