@@ -260,9 +260,10 @@ signoff-top: finish-top
 signoff-eco: finish-eco synth-eco views-eco
 	signoff run signoff/hiz_top_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-# Both tops are built first, and their sign-offs then run at once on half the threads each.
+# Both tops are built first, and their sign-offs then run at once with SIGNOFF_TOP_CORES threads each.
+SIGNOFF_TOP_CORES ?= 7
 signoff-tops: finish-top finish-eco synth-eco views-eco
-	@$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-eco NUM_CORES=$$(( ($(NUM_CORES) + 1) / 2 ))
+	@$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-eco NUM_CORES=$(SIGNOFF_TOP_CORES)
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
