@@ -27,6 +27,7 @@ include tools/tools.mk
 -include mk/unit_sizes.mk
 -include mk/bench_seeds.mk
 -include mk/eco.mk
+-include mk/formal.mk
 
 # Build folder
 # A clean clone has no build/ link to the cache, so it gets a plain folder.
