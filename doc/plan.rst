@@ -423,6 +423,18 @@ links' whole-tile buffers and beat registers, the port registers, level 2
 and the level-1 cleared flags hold 6,640 of its 6,956 registers, and the
 links alone take 47% of its cells.
 
+The input queue never holds more than one entry: a proof under the link
+rules of the interface specification shows it (``make formal``, run
+mutant_survivors_2). A tile's beats come two cycles apart, a tile is read
+within two cycles of its first beat, and a CLEAR is sent only to an empty
+slice. Three of the four entries therefore never fill. They take 1,617 of
+the slice's 4,003 registers (40%) and at least 3,257 of its 17,346 cells
+(18.8%, counting each register with the cells whose only load it is, from
+the unit netlist of ``make unit-sizes``). The four credits stay, since the
+credit loop needs them in flight, but a queue of one entry with its credit
+count kept apart would serve the same traffic. The RTL of release 1.0 and
+1.1 keeps four entries.
+
 The planned size of each level is the sum of its units.
 
 .. list-table::
