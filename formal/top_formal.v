@@ -27,6 +27,8 @@ module top_formal (
   wire       address_used;
   wire       address_alike;
   wire [3:0] reached;
+  wire [3:0] lemmas_hold;
+  wire       empty_alike;
 
   top_check u_check (
     .clk               (clk),
@@ -52,7 +54,9 @@ module top_formal (
     .buffer_alike      (buffer_alike),
     .address_used      (address_used),
     .address_alike     (address_alike),
-    .reached           (reached)
+    .reached           (reached),
+    .lemmas_hold      (lemmas_hold),
+    .empty_alike       (empty_alike)
   );
 
   // Keep the previous step
@@ -164,6 +168,22 @@ module top_formal (
 `ifndef CREDITS_ONLY
         assert (!buffer_read || buffer_alike);
 `endif
+      end
+`endif
+`ifdef CHECK_LEMMAS
+      // Prove the lemmas with the checks
+      if (!reset) begin
+`ifdef LINK_ONLY
+        assert (lemmas_hold[`LINK_ONLY]);
+`else
+        assert (&lemmas_hold);
+`endif
+      end
+`endif
+`ifdef CHECK_ECO
+      // Compare link_empty with the ECO mutant
+      if (!reset) begin
+        assert (empty_alike);
       end
 `endif
 `ifdef CHECK_CLAMP
