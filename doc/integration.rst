@@ -422,8 +422,10 @@ mid-sequence is served when the sequence ends. The domains, the supply
 states and the clamps are described in the document "Power intent".
 
 The cycle counts below were measured at the ports and inside on the final
-netlists of run signoff_release_3 (``make power-down-top`` inside it), and
-run power_down_2 measured the same counts on the netlists before it. Cycle r is the
+netlists of release 1.1 in run signoff_release_5 (``make power-down-top``
+inside it), and were the same for release 1.0 in runs signoff_release_3
+and power_down_2, apart from the drains with a CLEAR, which release 1.1
+shortens. Cycle r is the
 cycle in which ``pwr_req`` is first high and u the cycle in which it is
 first low. The normal case has random traffic ahead of the request. The
 worst case has both ports offering a tile every cycle, all into one slice,
@@ -519,7 +521,9 @@ gives, because a tile accepted in r can wait behind three others for the
 same link. Random traffic reaches that case in 14 of the 160 runs of the
 testbench's seed sweep. The figures are from the testbench's ``drain`` and
 ``drain_stream`` tests on the patched RTL (release 1.1, ``make
-bench-drain-stream``). A power-up always takes 267 cycles from ``pwr_req`` low
+bench-drain-stream``), and the netlist power-down simulation of run
+signoff_release_5 measured the same: 11 and 12 cycles with a CLEAR, and 15
+for the one-slice stream. A power-up always takes 267 cycles from ``pwr_req`` low
 to ``pwr_ack`` low.
 
 Queries are answered in every phase, and ``qry_ready`` stayed high
