@@ -13,30 +13,47 @@ hardened slice partitions `hiz_slice` on a switched supply, 32 leaf banks
 The final top level (`make picture-top-final`): the L outline with its
 notch, the four slices, the M9 straps (green) and the M8 bridges between the
 slices (purple). The placed top with its level-1 macros near the south pins
-is in `doc/images/hiz_top_placed.png` (`make picture-top`).
+is in `doc/images/hiz_top_placed.png` (`make picture-top`), and the two
+gates of the release 1.1 change with the nets routed again around them in
+`doc/images/hiz_top_eco.png` (`make picture-eco`).
 
-**Release 1.0 is commit 82c853c. It is not signed off.** One `make signoff`
-from a clean checkout of that commit with an empty build folder (run
-`signoff_release_4`) rebuilt both levels to GDS, ran the sign-off command on
-each level and every own check with its fault case, ran the netlist
-simulations and built the hand-off (`build/handoff/`) and read it back, and
-every step passed. The slice ends SIGNOFF PASS. The top ends SIGNOFF OPEN:
-every check passes except DRC, which stands open on a `tool:` row (the
-sign-off flags the 24 nm gap between a kit macro's own signal pin and its
-own rail; `make check-macro-spacing` stands in and finds no marker that the
-design adds). Only SIGNOFF PASS at every level signs the design off, so the
-block is handed off as release 1.0 from this run with the open items listed
-below. Later commits add run records, documents and the testbench seed sweep
-(`make bench-seeds`), and change no RTL, constraint or layout script. RTL freeze: the RTL (`rtl/`, `macros/`) is frozen at commit b9fcdfa.
+**Release 1.1 is commit 1f22f78. It is not signed off.** It is
+release 1.0 with one engineering change to the top: the power-down drain
+no longer waits for the slices to return link credits, as the interface
+specification asks. The change is an RTL patch in `eco/` and a script on
+the routed top of release 1.0 that adds two AND gates beside the drain
+logic, moves no cell and routes nine nets again (document Release 1.1
+drain change, run `eco_drain_1`). One `make signoff` from a clean checkout
+of that commit with an empty build folder (run `signoff_release_5`)
+rebuilt both levels of release 1.0 from their frozen RTL and scripts,
+applied the change, ran the sign-off command on the slice, on the top of
+release 1.0 and on the changed top, ran every own check and the netlist
+simulations on the changed top, and built the hand-off from it. The slice ends SIGNOFF PASS.
+The top of release 1.0 and the changed top end SIGNOFF OPEN: every check
+passes except DRC, which stands open on a `tool:` row (the sign-off flags
+the 24 nm gap between a kit macro's own signal pin and its own rail; `make
+check-macro-spacing` stands in and finds no marker that the design adds).
+The change's own checks pass: equivalence to the patched RTL, the frozen
+layout and its goals. Only SIGNOFF PASS at every level signs the design
+off, so the block is handed off as release 1.1 from this run with the open
+items listed below. Later commits add run records, documents and the
+finished proofs in `formal/`, and change no design file, flow script or
+test of the sign-off.
+
+Release 1.0 is commit 82c853c (run `signoff_release_4`). The RTL of both
+releases (`rtl/`, `macros/`) is frozen at commit b9fcdfa; release 1.1
+changes a patched copy of it.
 
 ## Targets and results
 
 Each figure names the run behind it; `runs/runs.csv` is the run table and
 `runs/*.rst` holds a record of each run. Every figure below comes from run
-`signoff_release_4` on commit 82c853c unless it names another. Every
-timing, power and drop figure rests on the typical-only models of the two
-memory macros (with a 10% derate) and on the specification's estimates of
-their power, so it is an estimate.
+`signoff_release_5` on commit 1f22f78, for the changed top of release 1.1,
+unless it names another. Every timing, power and drop figure rests on the
+typical-only models of the two memory macros (with a 10% derate) and on the
+specification's estimates of their power, so it is an estimate. The figures
+of the top of release 1.0 in the same run equal those of release 1.0 (run
+`signoff_release_4`).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -44,7 +61,7 @@ their power, so it is an estimate.
 | Throughput, 2x2 order | 2,000 tiles per 1,000 cycles | 2,000 |
 | Accept-to-visible latency, no contention | 12 cycles | 12 |
 | Latency under contention | 24 cycles (the specification's window) | 14 |
-| Mutants caught, top / slice | 85% of 30 and 70% of 20 | 90% and 100% / 93% and 85% |
+| Mutants caught, top / slice | 85% of 30 and 70% of 20 | 86.7% and 100% / 93% and 85%; every survivor proved equivalent at the ports (`make formal`) |
 | Coverage of lines and branches | 90% | 100% at both levels |
 | Slice setup / hold slack, sign-off | 0 or more | +43.8 ps / +7.1 ps |
 | Top setup / hold slack, sign-off, every mode | 0 or more | +76.3 ps / +10.6 ps |
@@ -64,25 +81,36 @@ their power, so it is an estimate.
 | Top size at synthesis | 26,772 cells (plan, corrected) | 26,772 cells, 6,956 registers, 4 macros and 4 slices (`unit_sizes_1`) |
 | Scan chains | about 1,000 flops at most | 34 chains of 667 to 696 flops, all shift |
 | Power-down with VDD_SW unknown | no top output or always-on flop unknown | none unknown, refilled leaf matches the model |
-| Power-down drain | at most 14 cycles after `pwr_req` | 11 in the normal sequence, up to 15 under a one-slice stream, 16 in one testbench seed (open) |
+| Power-down drain | at most 14 cycles after `pwr_req` | 11 in the normal sequence, at most 12 with a CLEAR (17 in release 1.0), 15 when three tiles wait for one slice's link ahead of the last (open) |
+| ECO of release 1.1 | two cells added, none moved, nine nets routed again (the change's goals) | 2, 0, 9; setup +76.3 ps and hold +10.6 ps as in release 1.0 |
 
 ## What is closed and what is open
 
-Figures and verdicts here are those of run `signoff_release_4` (commit
-82c853c), the release run.
+Figures and verdicts here are those of run `signoff_release_5` (commit
+1f22f78), the release run of 1.1, unless they name another run.
 
 Closed:
 - the specification (`doc/interface.rst`), the plan, the integration notes,
-  the power-intent note and the design review with both reviews' cases;
+  the power-intent note and the design review, with the review of the
+  release 1.1 change (rows E1 to E6);
 - the Murphi models of the slice pipeline and of the power messages (`make
-  model`);
-- the RTL of both levels (frozen), the testbench with its reference model,
-  twelve runs passing on the RTL and on the netlists, mutants and coverage;
+  model`), the latter with the drain rule of release 1.1 and a check that
+  the slice reset restores the link credits;
+- the RTL of both levels (frozen), the release 1.1 patch in `eco/`, the
+  testbench with its reference model, the runs of each sign-off list
+  passing on the RTL and on the netlists, mutants and coverage;
+- the release 1.1 change as a script on the routed top of release 1.0
+  (`make eco-top`), with its own sign-off configuration
+  (`signoff/hiz_top_eco.toml`): equivalence to the patched RTL, the
+  [frozen] table against the 1.0 layout and its goals of two cells added,
+  none moved and nine nets routed again;
+- a CLEAR in the drain: it drains in at most 12 cycles where release 1.0
+  took 17 (`drain` test);
 - constraints for `func_on`, `func_off` and `scan_shift` at both levels,
   closed at the slow and fast corners at both levels and flat;
-- both levels to GDS, the slice's views for the top and the top's views for
-  the chip, the hand-off with its manifest and read-back (`make handoff`,
-  `make check-handoff`);
+- both levels to GDS, the slice's views for the top and the changed top's
+  views for the chip, the hand-off with its manifest and read-back (`make
+  handoff`, `make check-handoff`);
 - static drop within its share on every rail of both levels;
 - the UPF (`upf/hiz_top.upf`) and its check against the final netlist and
   DEF (`make check-upf`): every slice output has its clamp, with no buffer
@@ -90,33 +118,40 @@ Closed:
 - the four-state power-down simulation of the final netlists: no top output
   or always-on register unknown while VDD_SW is off, and the refilled leaf
   equal to the reference model;
-- the project's own checks, each seen to fail on its fault case: scan shift
-  through all 34 chains, four-state reset, flat timing, SLVT share,
-  utilization, channels, clock-path slew, clock insertion and skew, macro pin
-  spacing, the timing summary and the size of each unit.
+- the project's own checks on the changed top, each seen to fail on its
+  fault case: scan shift through all 34 chains, four-state reset, flat
+  timing, SLVT share, utilization, channels, clock-path slew, clock
+  insertion and skew, macro pin spacing, the timing summary and the size of
+  each unit;
+- proofs, under the specification's rules alone, that each of the eight
+  mutants that survived release 1.0 and the one new survivor of the change
+  behaves as the RTL at every port, and of the three facts behind them: the
+  slice reset's 8 edges with the clamps closed, an input queue that never
+  holds more than one entry, and a free link credit for every tile (`make
+  formal`, each proof failing with one rule dropped in `make test-formal`,
+  run `mutant_survivors_2`). The proofs were finished in commit bc93a5c, after
+  the release commit, and change no design file.
 
 Open:
-- DRC of both levels, `tool:` rows in `signoff/pending`. The sign-off draws
+- DRC of every level, `tool:` rows in `signoff/pending`. The sign-off draws
   each kit macro's LEF pins and rails into the layout and flags M4.S.2 in the
   24 nm gap between a signal pin and that macro's own rail. No shape of the
-  design takes part. The top shows such markers in every draw; the slice's
+  design takes part. The tops show such markers in every draw; the slice's
   default window draw meets none of these gaps, so its pass depends on the
   draw (runs `drc_draws_1` and `drc_retry_1`, sign-off 1.6d). Stand-in: the
   project's own check `make check-macro-spacing` runs the kit's deck around
   every macro with and without the design's shapes and finds no marker that
   the design adds, at either level.
-- The power-down drain takes up to 15 cycles under a one-slice stream in
-  the netlist power-down simulation, and 16 in the testbench's `mixed` run
-  with seed 16 on the RTL, where a CLEAR accepted as `pwr_req` rises waits
-  for a busy slice and then for its credits. The specification gives 14
-  (row `power-drain` in `signoff/pending`), so `pwr_ack` can rise at r+20.
-  `make bench-seeds` runs 160 seeds of the testbench and fails on that seed
-  alone (run `bench_seeds_1`). It is kept as a failing test, outside `make
-  signoff`. The integration notes give the measured figures. The RTL is
-  frozen and was not changed.
-- Eight mutants survive the sign-off's draws, five in the slice and three
-  in the top. Each was argued to change no port in legal use, and none is
-  proved, so no test was added (run `mutant_survivors_1`).
+- The power-down drain still takes 15 cycles, one more than the
+  specification's 14, when a tile accepted in the cycle of the request
+  waits behind three others for one slice's link: at one phase of four of a
+  stream into one slice, after four tiles into an idle slice at the ports'
+  rate, and in 14 of the 160 random runs of the seed sweep. `pwr_ack` can
+  then rise at r+19. `make bench-drain-stream` and `make bench-seeds-eco`
+  fail on these cases and are kept as failing tests outside `make signoff`
+  (row `power-drain`, runs `bench_seeds_2` and `eco_drain_1`). The fix
+  needs a crossbar that admits fewer tiles ahead of a new one, which was not
+  part of this change. The integration notes tell you to allow 19 cycles.
 - No tool on this machine reads the UPF for sign-off. `make check-upf` holds
   its names and clamp structure to the layout, and the power-down simulation
   checks what it intends.
@@ -133,8 +168,8 @@ KLayout. The test command is:
 
     make ci
 
-It runs the function checks of both levels (lock, design, bench on the RTL,
-coverage and mutants), the four-state reset check of the RTL, the slice flow through
+It runs the function checks of both levels and of the release 1.1 change
+(lock, design, bench on the RTL, coverage and mutants), the four-state reset check of the RTL, the slice flow through
 global placement with equivalence of its netlist to the RTL, the early
 sign-off runs of both levels, and the floorplan and scan checks. Other
 targets:
@@ -144,12 +179,16 @@ targets:
 | `make model` | the protocol models (needs the `rumur` package) |
 | `make place-slice`, `make views-slice` | the slice through placement, or to GDS and its views |
 | `make place-top`, `make finish-top`, `make views-top` | the top through placement, to GDS, or its views for the chip |
-| `make signoff` | both levels to GDS, the sign-off command on each, the project's own checks and the hand-off |
+| `make signoff` | both levels of release 1.0 to GDS, the release 1.1 change, the sign-off command on the slice and on both tops, the project's own checks on the changed top and the hand-off |
 | `make handoff`, `make check-handoff` | the hand-off folder `build/handoff/` with its manifest, and its read-back |
 | `make check-upf`, `make timing-summary`, `make clock-report`, `make unit-sizes` | the power-intent check, worst endpoints, clock insertion and skew, cells by unit |
 | `make own-checks`, `make netlist-sims` | the project's own layout checks and netlist simulations |
 | `make picture-slice`, `make picture-top`, `make picture-top-final` | the layout pictures |
-| `make bench-seeds` | 160 seeds of the top's testbench on the RTL; fails on one seed, a listed miss |
+| `make eco`, `make picture-eco` | the release 1.1 change on the routed top, and its picture |
+| `make signoff-eco` | the sign-off of the changed top |
+| `make bench-seeds`, `make bench-seeds-eco` | 160 seeds of the top's testbench on the RTL of release 1.0 or 1.1; both fail on 14 seeds, listed misses |
+| `make bench-drain-stream` | the drains of one slice's stream on the RTL of release 1.1; fails at 15 cycles, a listed miss |
+| `make formal`, `make test-formal` | the proofs of the surviving mutants and of the slice's facts, and their fault runs |
 
 Results go to `build/`, which you may point at a cache folder.
 
@@ -159,6 +198,8 @@ Results go to `build/`, which you may point at a cache folder.
 |---|---|
 | `doc/` | the plan, the interface specification, integration notes, the design review, the protocol models |
 | `rtl/` | SystemVerilog of the slice, the top and the wrappers |
+| `eco/` | the release 1.1 change: patches of the RTL and the tests, and its design file |
+| `formal/` | proofs of the surviving mutants |
 | `macros/` | behavioural models of the two memory macros |
 | `tb/` | the testbench and its reference model |
 | `tests/` | the project's own checks and their fault cases |
