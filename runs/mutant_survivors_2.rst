@@ -310,3 +310,7 @@ the top's CLEAR barrier reads it. The ECO proof covers link 2, where the
 mutant was placed. The other three links run the same RTL and were not
 proved separately. The cell count of the unused queue capacity rests on a
 netlist trace of single-load cells and leaves the read multiplexer out.
+
+Both targets ran again on commit e48001b, with a build folder of their own
+and two jobs: ``make formal`` ended with all 15 tasks in PASS and ``make
+test-formal`` with all 9 tasks in FAIL.
