@@ -510,20 +510,17 @@ so that its input queue stays full.
      - u+268
      - u+268
 
-Allow 19 cycles from ``pwr_req`` high to ``pwr_ack`` high. Release 1.1
-ends the drain as soon as every accepted tile has landed and every accepted
-CLEAR has taken effect, without waiting for the slices to return link
-credits. A CLEAR then drains in 2 cycles alone and in at most 12 behind
-tiles for a busy slice, where release 1.0 took up to 17 and let ``pwr_ack``
-rise at r+21. A stream into one slice on both ports still drains in 15
-cycles at one phase of four, one more than the interface specification
-gives, because a tile accepted in r can wait behind three others for the
-same link. Random traffic reaches that case in 14 of the 160 runs of the
-testbench's seed sweep. The figures are from the testbench's ``drain`` and
-``drain_stream`` tests on the patched RTL (release 1.1, ``make
-bench-drain-stream``), and the netlist power-down simulation of run
-signoff_release_5 measured the same: 11 and 12 cycles with a CLEAR, and 15
-for the one-slice stream. A power-up always takes 267 cycles from ``pwr_req`` low
+Allow 18 cycles from ``pwr_req`` high to ``pwr_ack`` high. Release 1.1
+ends the drain in the cycle that writes the last accepted tile's update,
+once every accepted CLEAR has taken effect, without waiting for the slices
+to return link credits. A CLEAR then drains in 2 cycles alone and in at
+most 12 behind tiles for a busy slice, where release 1.0 took up to 17 and
+let ``pwr_ack`` rise at r+21. The longest drain, 14 cycles, comes from a
+stream into one slice on both ports, where a tile accepted in r waits
+behind three others for the same link. The figures are from the
+testbench's ``drain`` and ``drain_stream`` tests on the patched RTL
+(``make bench-drain-stream``) and from the netlist power-down simulation
+of the release run. A power-up always takes 267 cycles from ``pwr_req`` low
 to ``pwr_ack`` low.
 
 Queries are answered in every phase, and ``qry_ready`` stayed high

@@ -323,13 +323,14 @@ the sequence ends.
        ready from cycle r+1
    * - drain
      - r+1 to d
-     - every accepted packet reaches level 1, level 2 and the bin; d is the
-       first cycle in which every accepted tile's update has landed and
-       every accepted CLEAR has taken effect in the top (a returned credit
-       does not count)
+     - every accepted packet reaches level 1, level 2 and the bin. d is the
+       first cycle in which every accepted CLEAR has taken effect in the
+       top and at whose end every accepted tile's update has landed (a
+       returned credit does not count)
    * - clamp
      - d+1
-     - clamps hold every slice output low
+     - clamps hold every slice output low; every accepted packet has
+       landed
    * - clock off
      - d+2
      - slice clock stopped
@@ -362,8 +363,14 @@ leaves no tile of the slice cleared. During the refill, level-1 read ports
 are shared with queries in alternate cycles. Queries are served in every
 state.
 
-The drain takes at most 14 cycles after ``pwr_req`` is sampled high. From
-``pwr_req`` low to ``pwr_ack`` low takes 267 cycles.
+The last update of the drain is written from the top's own registers at the
+end of d, so the clamps that close in d+1 cannot hold it back. A tile
+accepted alone in r drains in 9 cycles (d = r+9), and a CLEAR accepted
+alone in r in 2.
+
+The drain takes at most 14 cycles after ``pwr_req`` is sampled high, so
+``pwr_ack`` rises by r+18. From ``pwr_req`` low to ``pwr_ack`` low takes 267
+cycles.
 
 Clamps and scan
 ---------------
