@@ -53,11 +53,12 @@ views-eco: finish-eco
 
 eco: views-eco synth-eco
 
-# The new gates and the nets routed again, around the changed inverter
+# The new gates and the nets routed again, around the changed gates
 picture-eco: finish-eco
 	mkdir -p doc/images
 	env $(TOP_ENV) PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(CURDIR)/doc/images/hiz_top_eco.png \
-	  PICTURE_NETS="$$(sed -n 's/^set eco_ready_net {\(.*\)}/\1/p; s/^set eco_kept_nets {\(.*\)}/\1/p' $(ECO)/eco_nets.tcl) eco_drain_partial eco_drain_ready" \
-	  PICTURE_WIDTH=480 $(VIEWER) -gui flow/hiz_top/picture_eco.tcl
+	  PICTURE_NETS="$$(sed -n 's/^set eco_\(ready_net\|kept_nets\|register_nets\) {\(.*\)}/\2/p' $(ECO)/eco_nets.tcl) \
+	    eco_drain_partial eco_drain_ready eco_hold_after $(foreach port,0 1,eco_hold_aoi22_$(port)_y eco_hold_oai22_$(port)_y)" \
+	  PICTURE_WIDTH=960 $(VIEWER) -gui flow/hiz_top/picture_eco.tcl
 
 CLEAN_DIRS += $(ECO)

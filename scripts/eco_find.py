@@ -5,8 +5,10 @@
 #
 # The release 1.0 netlist forms the CLEAR barrier's clear_ready as one AND tree over the link, port and
 # credit registers, and the drain condition reads it through one inverter. The script finds that net by
-# its function, keeps the inputs of its AND tree that read no credit register, checks that their AND is
-# the drain condition without the credit term, and writes the names that the ECO script needs.
+# its function, keeps the inputs of its AND tree that read no credit register, and checks that their AND
+# is the drain condition without the credit term. It then finds the OR gate that also ends the drain on
+# the update and holding registers, and the pins of that gate that read them, and writes the names that
+# the ECO script needs.
 
 import gzip
 import random
@@ -20,6 +22,7 @@ messages = Messages("eco-find", "eco-find: FAIL")
 LINKS = 4
 VECTORS = 4000
 AND_FUNCTION = re.compile(r"^\(\s*\w+(\s*\*\s*\w+)*\s*\)$")
+OR_FUNCTION = re.compile(r"^\w+(\+\w+)+$")
 
 
 # Read the cell functions
@@ -175,7 +178,7 @@ def main():
 
     # Simulate the cone
     samples = {}
-    wanted = {"with": [], "without": []}
+    wanted = {"with": [], "without": [], "updates": []}
     for _ in range(VECTORS):
         registers = draw()
         values = {}
@@ -188,6 +191,8 @@ def main():
             samples.setdefault(net, []).append(values[net])
         wanted["with"].append(clear_ready(registers, True))
         wanted["without"].append(clear_ready(registers, False))
+        wanted["updates"].append(any(registers[f"update_valid[{link}]"] or registers[f"u_level2.hold_valid[{link}]"]
+                                     for link in range(LINKS)))
     if sum(wanted["with"]) < VECTORS // 20:
         messages.stop("the drawn values rarely make clear_ready true, so the match would mean little")
 
@@ -260,12 +265,56 @@ def main():
         messages.stop(f"the AND of the kept inputs differs from clear_ready without credits in {wrong} of {VECTORS} draws")
     messages.say(f"the AND of the kept inputs equals clear_ready without the credit term in {VECTORS} draws")
 
+    # Find the OR gate that ends the drain on an empty update or holding register
+    gates = [(name, pin) for name, pin in loads.get(inverter_out, []) if name in cone]
+    if len(gates) != 1:
+        messages.stop(f"the inverter {inverter} drives {len(gates)} gates in the cone, expected 1")
+    drain_gate, drain_pin = gates[0]
+    drain_cell, drain_pins = instances[drain_gate]
+    drain_output = cone[drain_gate]
+    if not OR_FUNCTION.match(re.sub(r"[()\s]", "", functions[drain_cell][drain_output])):
+        messages.stop(f"gate {drain_gate} ({drain_cell}) is not an OR")
+    update_registers = {f"update_valid[{link}]" for link in range(LINKS)}
+    update_registers |= {f"u_level2.hold_valid[{link}]" for link in range(LINKS)}
+    moved = []
+    for pin, net in sorted(drain_pins.items()):
+        if pin in (drain_output, drain_pin):
+            continue
+        behind = registers_behind(net)
+        if behind <= update_registers:
+            moved.append(pin)
+        elif behind & update_registers:
+            messages.stop(f"input {pin} of {drain_gate} mixes update registers with others: {sorted(behind)}")
+    if not moved or len(moved) == len(drain_pins) - 2:
+        messages.stop(f"{len(moved)} inputs of {drain_gate} read the update registers alone")
+    moved_samples = [samples.get(drain_pins[pin]) for pin in moved]
+    if any(values is None for values in moved_samples):
+        messages.stop("an input of the drain gate lies outside the simulated cone")
+    product = [any(bits) for bits in zip(*moved_samples)]
+    if product != wanted["updates"]:
+        messages.stop(f"inputs {moved} of {drain_gate} do not form the OR of every update and holding register")
+    messages.say(f"the drain ends in {drain_gate} ({drain_cell}); inputs {' '.join(moved)} form the OR of the "
+                 f"update and holding registers in {VECTORS} draws")
+
+    # Take the inverted outputs of the holding and update registers, two of each for every update port
+    register_nets = []
+    for register in [f"{kind}[{link}]" for port in range(2) for kind in ("u_level2.hold_valid", "update_valid")
+                     for link in (2 * port, 2 * port + 1)]:
+        flops = [name for name in instances if name.split("$")[0] == register]
+        if len(flops) != 1 or "QN" not in instances[flops[0]][1]:
+            messages.stop(f"found {len(flops)} registers for {register}, expected 1 with a QN pin")
+        register_nets.append(instances[flops[0]][1]["QN"])
+    messages.say(f"the holding and update registers of the two update ports drive {' '.join(register_nets)}")
+
     # Write the names for the ECO script
     with open(output, "w") as handle:
         handle.write("# Written by scripts/eco_find.py from the release 1.0 netlist\n")
         handle.write(f"set eco_ready_net {{{ready_net}}}\n")
         handle.write(f"set eco_inverter {{{inverter}}}\n")
         handle.write(f"set eco_kept_nets {{{' '.join(kept)}}}\n")
+        handle.write(f"set eco_drain_gate {{{drain_gate}}}\n")
+        handle.write(f"set eco_drain_pins {{{' '.join(moved)}}}\n")
+        handle.write(f"set eco_register_nets {{{' '.join(register_nets)}}}\n")
     messages.say(f"PASS, names written to {output}")
 
 

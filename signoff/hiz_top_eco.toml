@@ -23,10 +23,11 @@ gds = "build/hiz_top_eco/final.gds"
 start = "build/hiz_top/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The change adds two AND gates, moves no cell, and routes again the nine nets that gained or lost a pin
+# The change adds seven gates and moves no cell. It routes again the 24 nets that gained or lost a pin, and
+# the router moves two neighbouring nets aside from the new gates' pins.
 [[goal]]
 figure = "cells_added"
-max = 2
+max = 7
 
 [[goal]]
 figure = "cells_moved"
@@ -34,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9
+max = 26
 
 [[mode]]
 name = "func_on"

@@ -42,6 +42,21 @@ if {[[$inverter findITerm A] getNet] ne $ready_net} {
   error "eco: $eco_inverter does not read $eco_ready_net"
 }
 puts "eco: the drain condition reads $eco_ready_net through $eco_inverter, [llength $kept] AND inputs kept"
+set drain_gate [$block findInst $eco_drain_gate]
+if {$drain_gate eq "NULL"} {
+  error "eco: $eco_drain_gate is not in the database"
+}
+set register_nets {}
+foreach name $eco_register_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name is not in the database"
+  }
+  lappend register_nets $net
+}
+if {[llength $register_nets] != 8} {
+  error "eco: [llength $register_nets] register nets, expected 8"
+}
 
 # Lock every cell in place
 # Only the new gates and the fill beside them may then move.
@@ -90,24 +105,74 @@ foreach group $groups output [list $partial $ready] index {0 1} {
 [$inverter findITerm A] connect $ready
 puts "eco: $eco_inverter now reads eco_drain_ready"
 
-# Clear the fill beside the inverter
-# The new gates are legalized into the space that the removed fill cells leave, in the inverter's row and
-# the rows above and below it.
-set reach_x [expr {round(1.5 * $dbu)}]
-set reach_y [expr {round(0.3 * $dbu)}]
-set removed {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(FILLER|DECAP)} $name]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {abs([$box xMin] - $x) <= $reach_x && abs([$box yMin] - $y) <= $reach_y} {
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
+# Flag an update port with two updates or more, beside the drain gate
+# Each port's four register outputs are inverted, so an AOI22 and an OAI22 between them give the port's
+# count of two or more, and one OR4 joins both ports.
+set drain_box [$drain_gate getBBox]
+set terms {}
+foreach port {0 1} {
+  set inputs [lrange $register_nets [expr {4 * $port}] [expr {4 * $port + 3}]]
+  foreach kind {AOI22 OAI22} {
+    set master [[ord::get_db] findMaster ${kind}xp5_ASAP7_75t_R]
+    set name eco_hold_[string tolower $kind]_$port
+    set inst [odb::dbInst_create $block $master $name]
+    foreach pin {A1 A2 B1 B2} net $inputs {
+      [$inst findITerm $pin] connect $net
+    }
+    set term [odb::dbNet_create $block ${name}_y]
+    [$inst findITerm Y] connect $term
+    lappend terms $term
+    $inst setLocation [$drain_box xMin] [$drain_box yMin]
+    $inst setPlacementStatus PLACED
+    lappend new_insts $inst
+    puts "eco: $name ([$master getName]) on [join [lmap net $inputs {$net getName}] { }]"
   }
 }
-puts "eco: [llength $removed] fill cells removed around $eco_inverter"
+set hold_after [odb::dbNet_create $block eco_hold_after]
+set master [[ord::get_db] findMaster OR4x1_ASAP7_75t_R]
+set inst [odb::dbInst_create $block $master eco_hold_or]
+foreach pin {A B C D} net $terms {
+  [$inst findITerm $pin] connect $net
+}
+[$inst findITerm Y] connect $hold_after
+$inst setLocation [$drain_box xMin] [$drain_box yMin]
+$inst setPlacementStatus PLACED
+lappend new_insts $inst
+puts "eco: eco_hold_or ([$master getName]) on [join [lmap net $terms {$net getName}] { }]"
+
+# Move the drain gate's update inputs to the new OR
+# Both pins take the same net, since an OR reads a repeated input once.
+set released {}
+foreach pin $eco_drain_pins {
+  set iterm [$drain_gate findITerm $pin]
+  lappend released [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $hold_after
+}
+puts "eco: $eco_drain_gate pins $eco_drain_pins now read eco_hold_after"
+
+# Clear the fill beside the inverter and the drain gate
+# The new gates are legalized into the space that the removed fill cells leave, in the rows of these two
+# cells and the rows above and below them.
+set reach_x [expr {round(1.5 * $dbu)}]
+set reach_y [expr {round(0.3 * $dbu)}]
+foreach anchor [list $inverter $drain_gate] {
+  set anchor_x [[$anchor getBBox] xMin]
+  set anchor_y [[$anchor getBBox] yMin]
+  set removed {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(FILLER|DECAP)} $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs([$box xMin] - $anchor_x) <= $reach_x && abs([$box yMin] - $anchor_y) <= $reach_y} {
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "eco: [llength $removed] fill cells removed around [$anchor getName]"
+}
 
 # Legalize the new gates and fill the gaps again
 detailed_placement
@@ -128,7 +193,7 @@ global_connect
 
 # Route the changed nets again
 # Every net that gained or lost a pin loses its wires and is routed afresh, and every other wire stays.
-set changed [concat [list $ready_net $partial $ready] $kept]
+set changed [concat [list $ready_net $partial $ready] $kept $register_nets $terms [list $hold_after] $released]
 set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
