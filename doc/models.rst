@@ -13,8 +13,9 @@ failed liveness property or a run longer than five minutes.
 Results
 -------
 
-Both runs use four threads. The times are wall-clock times of one run of
-``model/run.sh``.
+Both runs use four threads. The figures come from one run of ``make model``
+on the tree that holds this version of the models, and the times are
+wall-clock times.
 
 .. list-table::
    :header-rows: 1
@@ -27,22 +28,25 @@ Both runs use four threads. The times are wall-clock times of one run of
    * - ``slice_pipeline``
      - 3,417,726
      - 28,047,576
-     - 116 s
+     - 139 s
      - no error
    * - ``power_messages``
-     - 1,590,460
-     - 6,111,930
-     - 67 s
+     - 3,846,292
+     - 15,433,626
+     - 166 s
      - no error
 
-Most of the slice model's time goes into the liveness proof, which runs on
-one thread after the search.
+Most of the time of both models goes into the liveness proof, which runs on
+one thread after a search of about 20 s. The whole of ``make model`` took
+11 minutes in that run.
 
-The script also runs altered copies of the models. Each of the first five
+The script also runs altered copies of the models. Each of the first six
 has one rule changed to a reading of the specification that the models
 reject (see Counterexamples), and must fail with its own message, so you
-can see that the checks catch a bad rule. The last copy follows the drain
-rule of release 1.0 and must pass (1,589,998 states in 73 s).
+can see that the checks catch a bad rule. The last two copies follow the
+drain rules of release 1.1 and release 1.0 and must pass. The state counts
+of the failing copies vary from run to run, because the search runs on four
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -52,26 +56,34 @@ rule of release 1.0 and must pass (1,589,998 states in 73 s).
      - Expected failure
    * - ``slice_pipeline_forward_first``
      - ``FORWARD_FIRST`` false: the cleared flag wins over forwarding
-     - ``merge lost an update`` after 88,304 states
+     - ``merge lost an update`` after 98,520 states
    * - ``power_messages_ack_from_state``
      - ``ACK_FROM_STATE`` true: ``pwr_ack`` is high in every power-up state
-     - ``pwr_ack rose without pwr_req`` after 49 states
+     - ``pwr_ack rose without pwr_req`` after 605 states
    * - ``power_messages_drain_on_credits``
      - ``DRAIN_ON_CREDITS`` true: the drain ends when every credit is back,
        whatever updates are outstanding
-     - ``update lost at the clamps`` after 9,586 states
+     - ``update lost at the clamps`` after 7,755 states
+   * - ``power_messages_drain_ignores_slice_updates``
+     - ``DRAIN_IGNORES_SLICE_UPDATES`` true: the drain counts an update as
+       arrived while it is still in the slice's update register
+     - ``update lost at the clamps`` after 2,737 states
    * - ``power_messages_reset_restores_credits``
      - ``RESET_RESTORES_CREDITS`` false: the slice reset leaves the link's
        credit count as it is
-     - ``link short of credits after power-up`` after 123,749 states
+     - ``link short of credits after power-up`` after 229,711 states
    * - ``power_messages_clear_waits_for_updates``
      - ``CLEAR_WAITS_FOR_UPDATES`` false: a CLEAR is released without
        waiting for earlier updates
-     - ``CLEAR released ahead of an update`` after 1,991 states
+     - ``CLEAR released ahead of an update`` after 2,032 states
+   * - ``power_messages_drain_waits_for_level1``
+     - ``DRAIN_WAITS_FOR_LEVEL1`` true: the drain of release 1.1, which
+       waits until every update has been written into level 1
+     - none, passes with 3,846,292 states in 141 s
    * - ``power_messages_drain_waits_for_credits``
      - ``DRAIN_WAITS_FOR_CREDITS`` true: the drain of release 1.0, which
        also waits for every credit
-     - none, the copy must pass
+     - none, passes with 3,845,830 states in 195 s
 
 Slice pipeline model
 --------------------
@@ -153,11 +165,13 @@ The model contains:
 - the top's queue of two packets, the ports being ready only while it is
   empty, the slices are on and no CLEAR waits;
 - the credit-based link and the slice's input queue of four entries;
-- the CLEAR barrier, under which a CLEAR goes to the slice and sets the
-  level-1 flags only once every earlier update has landed and the link is
-  empty;
-- the slice updates, held in two registers on their way to level 1, and the
+- the slice updates, held in two registers in the slice, then in the top's
+  update register, which lies past the clamps and writes level 1, and the
   credits on their way back;
+- the CLEAR barrier, under which a CLEAR goes to the slice and sets the
+  level-1 flags only once the link is empty and every earlier update has
+  landed or waits in the top's update register. The CLEAR then drops the
+  level-1 write of that register, because it covers the tile;
 - the power sequence (drain, clamp, clock off, slice reset, acknowledge,
   release, wake, open, refill, done) and the refill of every leaf tile from
   level 1;
@@ -170,10 +184,11 @@ The model contains:
 
 The size is one tile address and depths 0 to 2, and a tile is one value, its
 bound. Level 2, the bin and queries are left out, because they follow
-level 1 and do not take part in the handshake. The slice stalls when both
-update registers are full, which stands in for the fixed timing that lands
-an update within two cycles. Cycle counts (the 8 cycles of slice reset and
-the 256 refill beats) are not modelled, only their order.
+level 1. The drain also waits while an update port must hold an update for
+level 2, and the model does not check that rule. The slice stalls when both
+of its update registers are full, which stands in for the fixed timing that
+lands an update within two cycles. Cycle counts (the 8 cycles of slice
+reset and the 256 refill beats) are not modelled, only their order.
 
 The model checks:
 
@@ -196,7 +211,13 @@ The model checks:
        clamps are on is an error.
    * - no message lost at the clamps
      - An update or credit that meets active clamps is an error, and an
-       update that arrives with no tile outstanding is an error.
+       update that arrives with no tile outstanding is an error. When the
+       clamps close, no tile may be queued, no update may be in the slice,
+       and every tile's update must have been written into level 1.
+   * - every tile tracked
+     - While the clamps are open, the count of tiles without a landed
+       update equals the tiles in the input queue, the updates in the
+       slice and the update in the top's update register.
    * - deadlock freedom
      - From every state, each of these can be reached (liveness): nothing in
        flight, ``pwr_req`` equal to ``pwr_ack``, and the slices on.
@@ -216,11 +237,21 @@ choices. Each one needs a sentence in the specification.
 - At the end of the block reset, ``pwr_ack`` takes the value of ``pwr_req``
   sampled at that edge, and the power-up without a refill keeps ``pwr_ack``
   low (see Counterexamples).
-- The drain ends when no update is outstanding, not when every credit is
-  back, because a credit returns before its tile's update leaves the slice.
-  A CLEAR's credit can therefore still be out when the drain ends (release
-  1.1). The clamps then drop that credit, and the slice reset sets the
-  link's count back to four, which the model checks after every power-up.
+- The drain ends when no CLEAR waits, no tile is queued or in the slice,
+  and every update that has not landed is in the top's update register.
+  That register and level 1 are in the always-on top, so the clamp step
+  writes the update into level 1 before the clamps close, as the RTL does
+  at the end of the last drain cycle. Release 1.1 waited until that write
+  was done, and release 1.0 waited for every credit as well.
+- The drain does not wait for every credit, because a credit returns before
+  its tile's update leaves the slice. A CLEAR's credit can therefore still
+  be out when the drain ends. The clamps then drop that credit, and the
+  slice reset sets the link's count back to four, which the model checks
+  after every power-up.
+- A CLEAR may go while the last earlier update waits in the top's update
+  register. The CLEAR then drops the level-1 write of that update, because
+  a write after the CLEAR would leave the old bound in level 1 under a
+  dropped flag.
 - The slice's CLEAR rule is safe without the top's rule that a CLEAR is sent
   only to an empty slice. The model of the slice lets a CLEAR follow a tile
   directly, and no error is found.
@@ -269,6 +300,18 @@ clamps``. One tile is sent, the slice takes it and returns its credit, the
 request is sampled, and the clamps close before the tile's update reaches the
 top. The specification already asks for every packet to reach level 1 and
 level 2 before the clamps close, and the model follows it.
+
+Drain with an update in the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is also a design choice. If the drain counts an update as arrived
+while it is still in the slice's update register, rumur reports ``update
+lost at the clamps``. One tile is sent, the slice takes it, the request is
+sampled, and the clamps close before the update has left the slice. In
+the trace the merged bound equals the full-range pair that reset left in
+level 1, so only the check on the slice's update registers catches the
+loss. The drain must wait until the update is in the top's update
+register, which the model does.
 
 Test cases for the bench
 ------------------------
@@ -321,6 +364,7 @@ Cycle numbers count from the first cycle of each case.
    * - power-down right behind a tile
      - Accept a tile on ``fp0`` in cycle 0 and raise ``pwr_req`` so that it
        is sampled in cycle 0. Complete the handshake and power the slices up.
-     - The tile is in level 1 before ``pwr_ack`` rises. After ``pwr_ack``
-       falls, a second tile on the same tile merges with the refilled leaf,
-       and a tile query returns the hull of both tiles.
+     - The drain ends in cycle 9, with the update in the top's update
+       register, and the tile is in level 1 before ``pwr_ack`` rises. After
+       ``pwr_ack`` falls, a second tile on the same tile merges with the
+       refilled leaf, and a tile query returns the hull of both tiles.

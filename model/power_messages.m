@@ -6,7 +6,9 @@ const
   TOP_SLOTS: 2;
   LINK_ENTRIES: 4;
   UPDATE_ENTRIES: 2;
+  DRAIN_WAITS_FOR_LEVEL1: false;
   DRAIN_WAITS_FOR_CREDITS: false;
+  DRAIN_IGNORES_SLICE_UPDATES: false;
   ACK_FROM_STATE: false;
   DRAIN_ON_CREDITS: false;
   RESET_RESTORES_CREDITS: true;
@@ -57,12 +59,16 @@ var
   top_queue: array [top_slot_t] of packet_t;
   top_count: top_count_t;
   credits: link_count_t;
-  outstanding: 0..LINK_ENTRIES + UPDATE_ENTRIES;
+  outstanding: 0..LINK_ENTRIES + UPDATE_ENTRIES + 1;
   link: array [link_slot_t] of packet_t;
   link_count: link_count_t;
   credit_returns: link_count_t;
   updates: array [update_slot_t] of update_t;
   update_count: update_count_t;
+
+  -- update register in the top, past the clamps
+  top_update: update_t;
+  top_update_valid: boolean;
 
   -- leaf in the slice
   leaf: array [address_t] of depth_t;
@@ -111,7 +117,8 @@ end;
 
 function nothing_in_flight(): boolean;
 begin
-  return top_count = 0 & link_count = 0 & update_count = 0 & credit_returns = 0 & outstanding = 0;
+  return top_count = 0 & link_count = 0 & update_count = 0 & !top_update_valid
+         & credit_returns = 0 & outstanding = 0;
 end;
 
 function tile_queued(): boolean;
@@ -119,13 +126,33 @@ begin
   return exists i: link_slot_t do i < link_count & link[i].kind = TILE_PACKET endexists;
 end;
 
+function tiles_queued(): link_count_t;
+var
+  count: link_count_t;
+begin
+  count := 0;
+  for i: link_slot_t do
+    if i < link_count & link[i].kind = TILE_PACKET then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function updates_in_top(): 0..1;
+begin
+  return top_update_valid ? 1 : 0;
+end;
+
 function level1_complete(): boolean;
 begin
   return forall a: address_t do level1_value(a) = reference[a] endforall;
 end;
 
--- End of the drain as the top sees it. Release 1.1 waits for every tile's
--- update only, and release 1.0 also for every credit.
+-- End of the drain as the top sees it. The drain may end while the last
+-- update sits in the top's update register, because the clamps cannot stop
+-- its write. Release 1.1 waited for every update to land in level 1, and
+-- release 1.0 also for every credit.
 function drained(): boolean;
 begin
   if DRAIN_ON_CREDITS then
@@ -134,7 +161,21 @@ begin
   if DRAIN_WAITS_FOR_CREDITS then
     return top_count = 0 & outstanding = 0 & credits = LINK_ENTRIES;
   endif;
-  return top_count = 0 & outstanding = 0;
+  if DRAIN_WAITS_FOR_LEVEL1 then
+    return top_count = 0 & outstanding = 0;
+  endif;
+  if DRAIN_IGNORES_SLICE_UPDATES then
+    return top_count = 0 & outstanding = update_count + updates_in_top();
+  endif;
+  return top_count = 0 & outstanding = updates_in_top();
+end;
+
+-- CLEAR released once every earlier update is in the top
+function clear_can_go(): boolean;
+begin
+  return top_count > 0 & top_queue[0].kind = CLEAR_PACKET & credits = LINK_ENTRIES
+         & (outstanding = updates_in_top() | !CLEAR_WAITS_FOR_UPDATES)
+         & (power = ON | power = DRAIN) & !in_reset;
 end;
 
 function clear_waiting(): boolean;
@@ -210,6 +251,12 @@ begin
   update_count := update_count - 1;
 end;
 
+procedure empty_top_update();
+begin
+  undefine top_update;
+  top_update_valid := false;
+end;
+
 procedure empty_paths();
 begin
   undefine top_queue;
@@ -219,6 +266,7 @@ begin
   credit_returns := 0;
   undefine updates;
   update_count := 0;
+  empty_top_update();
   outstanding := 0;
   credits := LINK_ENTRIES;
 end;
@@ -256,6 +304,18 @@ begin
   if forall a: address_t do !level1_cleared[a] endforall then
     undefine level1_pair;
   endif;
+end;
+
+procedure write_top_update();
+begin
+  if outstanding = 0 then
+    error "update without a tile";
+  endif;
+  level1[top_update.addr] := top_update.value;
+  level1_cleared[top_update.addr] := false;
+  drop_level1_pair();
+  outstanding := outstanding - 1;
+  empty_top_update();
 end;
 
 procedure accept(choice: choice_t);
@@ -337,13 +397,19 @@ begin
 end;
 
 rule "send clear"
-  top_count > 0 & top_queue[0].kind = CLEAR_PACKET & credits = LINK_ENTRIES
-  & (outstanding = 0 | !CLEAR_WAITS_FOR_UPDATES) & (power = ON | power = DRAIN) & !in_reset
+  clear_can_go()
 ==>
 begin
   if tile_queued() | update_count > 0 then
     error "CLEAR released ahead of an update";
   endif;
+
+  -- drop the level-1 write of this cycle, which the CLEAR covers
+  if top_update_valid then
+    outstanding := outstanding - 1;
+    empty_top_update();
+  endif;
+
   clear_level1(top_queue[0].value);
   push_link(top_queue[0]);
   pop_top();
@@ -381,8 +447,8 @@ begin
 end;
 
 -- slice outputs into the top
--- A credit that meets the clamps is held low and never counted. Release 1.1
--- expects this for a CLEAR sent late in the drain, and release 1.0 never.
+-- A credit that meets the clamps is held low and never counted. The drain
+-- expects this for a CLEAR sent late in it, and release 1.0 never.
 rule "credit returns"
   credit_returns > 0 & rail_on & slice_clock & !slice_reset
 ==>
@@ -400,8 +466,8 @@ begin
   credit_returns := credit_returns - 1;
 end;
 
-rule "update lands"
-  update_count > 0
+rule "update reaches the top"
+  update_count > 0 & !top_update_valid
 ==>
 begin
   if clamps then
@@ -410,11 +476,17 @@ begin
   if outstanding = 0 then
     error "update without a tile";
   endif;
-  level1[updates[0].addr] := updates[0].value;
-  level1_cleared[updates[0].addr] := false;
-  drop_level1_pair();
-  outstanding := outstanding - 1;
+  top_update := updates[0];
+  top_update_valid := true;
   pop_update();
+end;
+
+-- update register into level 1, always on
+rule "update lands"
+  top_update_valid
+==>
+begin
+  write_top_update();
 end;
 
 -- power-down
@@ -429,7 +501,12 @@ rule "drain done, clamp"
   power = DRAIN & drained() & !in_reset
 ==>
 begin
-  if tile_queued() | update_count > 0 | !level1_complete() then
+  -- land the update register at the end of the last drain cycle
+  if top_update_valid then
+    write_top_update();
+  endif;
+
+  if tile_queued() | update_count > 0 | outstanding > 0 | !level1_complete() then
     error "update lost at the clamps";
   endif;
   clamps := true;
@@ -493,7 +570,8 @@ begin
   if credits != LINK_ENTRIES then
     error "link short of credits after power-up";
   endif;
-  if link_count > 0 | credit_returns > 0 | update_count > 0 | outstanding > 0 | top_count > 0 then
+  if link_count > 0 | credit_returns > 0 | update_count > 0 | top_update_valid | outstanding > 0
+     | top_count > 0 then
     error "link not empty after power-up";
   endif;
   slice_reset := false;
@@ -514,7 +592,7 @@ begin
   if !slice_running() then
     error "refill beat to a slice that is not on";
   endif;
-  if link_count > 0 | update_count > 0 then
+  if link_count > 0 | update_count > 0 | top_update_valid then
     error "refill beat behind a packet";
   endif;
   leaf[refill_next] := level1_value(refill_next);
@@ -629,13 +707,16 @@ invariant "leaf matches reference"
   (power = ON | power = DRAIN) & !in_reset & nothing_in_flight()
   -> forall a: address_t do leaf_value(a) = reference[a] endforall;
 
+invariant "every tile without a landed update is counted"
+  !clamps -> outstanding = tiles_queued() + update_count + updates_in_top();
+
 invariant "credits balance"
   !clamps -> credits + link_count + credit_returns = LINK_ENTRIES;
 
 invariant "clamps on while the slice is stopped"
   (!rail_on | !slice_clock | slice_reset) -> clamps;
 
--- show that release 1.1 reaches the new cases
+-- show that the drain reaches the new cases
 cover "clamps close with a credit out"
   DRAIN_WAITS_FOR_CREDITS | (power = CLAMP & credits < LINK_ENTRIES);
 
@@ -644,6 +725,13 @@ cover "slice clock stops with a CLEAR queued"
 
 cover "credit held low at the clamps"
   DRAIN_WAITS_FOR_CREDITS | (clamps & rail_on & credits + link_count + credit_returns < LINK_ENTRIES);
+
+cover "drain ends with an update in the top"
+  DRAIN_WAITS_FOR_LEVEL1 | DRAIN_WAITS_FOR_CREDITS
+  | (power = DRAIN & !in_reset & drained() & top_update_valid);
+
+cover "CLEAR goes with an update in the top"
+  !CLEAR_WAITS_FOR_UPDATES | (clear_can_go() & top_update_valid);
 
 liveness "traffic drains"
   nothing_in_flight();

@@ -97,8 +97,10 @@ done <<'EOF'
 slice_pipeline|FORWARD_FIRST|false|merge lost an update
 power_messages|ACK_FROM_STATE|true|pwr_ack rose without pwr_req
 power_messages|DRAIN_ON_CREDITS|true|update lost at the clamps
+power_messages|DRAIN_IGNORES_SLICE_UPDATES|true|update lost at the clamps
 power_messages|RESET_RESTORES_CREDITS|false|link short of credits after power-up
 power_messages|CLEAR_WAITS_FOR_UPDATES|false|CLEAR released ahead of an update
+power_messages|DRAIN_WAITS_FOR_LEVEL1|true|
 power_messages|DRAIN_WAITS_FOR_CREDITS|true|
 EOF
 
