@@ -166,6 +166,9 @@ buffer ahead of its beat serializer, so a waiting tile frees its port
 register and the stream keeps its rate. A link takes at most one tile from
 the port registers in a cycle, and a tile that starts on the link in the
 cycle it arrives still holds the buffer until its second beat is sent. A
+tile enters the buffer only in a cycle in which no tile waits there, so a
+tile that waited in the buffer lets the next one in from the cycle after it
+starts, when its second beat is sent. A
 stream that feeds only two slices is limited to one tile a cycle.
 
 Ordering
@@ -478,8 +481,9 @@ Link beats:
 
 The second beat of a tile always follows its first beat in the next cycle.
 The top holds four credits per slice after every slice reset and spends one
-on each tile or CLEAR; the slice returns one on ``upd_credit`` when the
-packet leaves its input queue. Refill beats take no credit: the top sends
+on each tile or CLEAR. CLEARs accepted on both ports in one cycle go out as
+one CLEAR beat with the pair of ``fp1`` and spend one credit. The slice
+returns one on ``upd_credit`` when the packet leaves its input queue. Refill beats take no credit: the top sends
 them only during the refill, at most one a cycle, and the slice takes one
 every cycle.
 
@@ -538,4 +542,7 @@ oldest held update first, and a block or the bin hit by both ports in one
 cycle takes both bounds. An update waits at most two cycles, and none is
 dropped. Because leaf updates only widen, these incremental updates are
 exact. A CLEAR that takes effect while an update waits in a holding
-register discards that update, since the CLEAR covers its tile.
+register discards that update, since the CLEAR covers its tile. In the
+same way, a CLEAR that takes effect in the cycle in which an update sits in
+the top's update register wins over that update's level-1 write, and the
+tile reads as cleared.
