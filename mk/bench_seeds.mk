@@ -29,16 +29,20 @@ bench-seeds: $(BENCH_SEEDS_DIR)/files.f
 	else echo "bench-seeds: FAIL,$$failed of $$runs runs"; fi; exit $$status
 
 # The same sweep on the patched sources of the release 1.1 ECO
+# Every seed must pass here, the random power-downs included.
 bench-seeds-eco: eco-source
 	@$(MAKE) --no-print-directory bench-seeds BENCH_SEEDS_DESIGN=eco/design.json BENCH_SEEDS_DIR=$(BENCH_SEEDS_DIR)-eco
 
-# The one-slice stream at four phases of the request, on the patched sources
-# One phase drains in 15 cycles against the specification's 14, so this run fails and is listed as a miss.
+# The longest drains, on the patched sources
+# A one-slice stream at four phases of the request and four tiles into an idle slice at the ports' rate both reach
+# d = r+14, so the run fails as soon as pwr_ack rises one cycle after r+18.
 bench-drain-stream: eco-source
 	@$(MAKE) --no-print-directory $(BENCH_SEEDS_DIR)-eco/files.f BENCH_SEEDS_DESIGN=eco/design.json \
 	  BENCH_SEEDS_DIR=$(BENCH_SEEDS_DIR)-eco
 	@$(call sim_run,hiz_tb,$(BENCH_SEEDS_DIR)-eco/files.f,+test=drain_stream +period_ns=$(BENCH_SEEDS_PERIOD)) \
 	  > $(BENCH_SEEDS_DIR)-eco/drain_stream.log 2>&1; code=$$?; \
 	grep -E '^drain|FIGURE|BENCH' $(BENCH_SEEDS_DIR)-eco/drain_stream.log; \
+	worst=$$(sed -n 's/^FIGURE drain_cycles //p' $(BENCH_SEEDS_DIR)-eco/drain_stream.log); \
 	if [ $$code -eq 0 ] && tail -n 3 $(BENCH_SEEDS_DIR)-eco/drain_stream.log | grep -q '^BENCH PASS'; then \
-	  echo "bench-drain-stream: PASS"; else echo "bench-drain-stream: FAIL"; exit 1; fi
+	  echo "bench-drain-stream: PASS, longest drain d = r+$$worst"; \
+	else echo "bench-drain-stream: FAIL, longest drain d = r+$${worst:-unknown}"; exit 1; fi
