@@ -185,11 +185,11 @@ row gives a case that the reviewer worked cycle by cycle, and the outcome.
        is not ready in r behind the second tile, so that burst drains in
        13. The specification (section Interleave and throughput) now
        states the rule. Four tiles offered at the ports' rate, the last in
-       r, and the one-slice stream at one phase of four still drain in 15,
-       which stays listed.
-     - ``drain``, burst case (d = r+13); ``make bench-drain-stream`` runs
-       the four-tile burst and the stream and fails on both at r+15
-       (listed miss).
+       r, and the one-slice stream at one phase of four drained in 15 in
+       the first build of release 1.1, and drain in 14 since the drain ends
+       in the cycle of the last write (F-rows below).
+     - ``drain``, burst case (d = r+12); ``make bench-drain-stream`` runs
+       the four-tile burst and the stream (d = r+14 at worst).
    * - E4
      - After a drain that ends while a CLEAR's credit is out, nothing
        showed that the slice reset sets each link's credit count back to
@@ -218,4 +218,91 @@ row gives a case that the reviewer worked cycle by cycle, and the outcome.
      - The plan's section Layout change now gives them.
      - ``make signoff`` builds release 1.0 and applies the change
        (release run of 1.1).
+
+Release 1.1 drain change, second build
+--------------------------------------
+
+The second build of release 1.1 also ends the drain in the cycle that
+writes the last update. Its plan was reviewed against the requirements by a
+reviewer who had no part in it and who had only the requirements, the
+change's plan and the interface specification. The reviewer worked the
+cases of the first review again and found them sound: a CLEAR behind a
+tile for a busy slice (d = r+11 for ``mixed`` seed 16), the one-slice
+stream at each phase (worst r+14), a held level-2 update and a CLEAR over
+it, a CLEAR alone, the count behind ``hold_after``, and the argument
+that no admission rule at the ports can shorten the stream without costing
+the row-major order its rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The drain tests check only that ``pwr_ack`` is high by r+18. A tile
+       alone with the drain of release 1.0 (d = r+10) passes them, and so
+       would a ``pwr_ack`` that rises too early.
+     - minor
+     - Every directed drain case now places d exactly, and the cases whose
+       cycles the specification gives are checked against them.
+     - ``drain`` and ``drain_stream`` place d by a bin query in every
+       cycle (the final bin first shows in d, or the CLEAR pair in d-1) and
+       check d = r+9 for a tile alone and r+2 for a CLEAR alone; the netlist
+       power-down simulation measures d inside and fails where ``pwr_ack``
+       is not at d+4. A copy of the RTL that ends the drain a cycle late
+       fails both.
+   * - F2
+     - After a drain that ends with a CLEAR's credit still out, only the
+       slice reset brings each link's count back to four, and a link left
+       at three would hold the next CLEAR at its port for good.
+     - minor
+     - Covered since row E4: the slice reset loads every credit counter.
+     - ``drain``, CLEAR-only drain on each port followed by a power-up and
+       48 tiles (longest wait 3 cycles); ``make model`` (variant without
+       the reload fails).
+   * - F3
+     - The specification did not say whether CLEARs accepted on both ports
+       in one cycle go out as one beat or two. As two, the second would
+       hold every link in r+2 and the drain would end at r+3.
+     - minor
+     - The specification (section Slice partition ports) now says that
+       they go out as one CLEAR beat with the pair of ``fp1`` and spend
+       one credit.
+     - ``drain``, CLEARs on both ports in r (d = r+2, the bin shows the
+       pair of ``fp1``) and a CLEAR beside a tile in either port order
+       (d = r+2).
+   * - F4
+     - The specification's link-buffer sentence allowed a reading under
+       which a tile that waited in the buffer frees it as it starts. The
+       stream's last tile would then start at r+6 and drain in 15 cycles.
+     - minor
+     - The specification (section Interleave and throughput) now states
+       that a tile enters the buffer only in a cycle in which no tile
+       waits there.
+     - ``drain``, five tiles into one idle slice at the ports' rate, the
+       nearest state that the ports reach (d = r+13). A state with a tile
+       waiting in the buffer while a second beat is sent was not reached in
+       any burst or stream.
+   * - F5
+     - A CLEAR accepted on ``fp0`` in r beside a one-slice stream with a
+       tile waiting in port register 1 is released at r+12 at the phase
+       where that tile's read waits, so d = r+13, above the plan's 12.
+     - note
+     - The plan's row for a CLEAR beside a one-slice stream holds the
+       case. It stays within 14 cycles even at r+13.
+     - ``drain``, CLEAR on ``fp0`` beside a one-slice stream with a tile
+       waiting in port register 1, at four phases (d = r+11 to r+12;
+       r+13 was not reached).
+   * - F6
+     - If the drain inverter also drove the CLEAR release, moving its
+       input would release CLEARs with credits out.
+     - note
+     - ``scripts/eco_find.py`` already stops unless the inverter's one
+       load is the drain's OR4 gate, and equivalence to the patched RTL
+       would also fail.
+     - ``make eco-find`` log (run eco_drain_2).
 

@@ -327,9 +327,10 @@ the sequence ends.
    * - drain
      - r+1 to d
      - every accepted packet reaches level 1, level 2 and the bin. d is the
-       first cycle in which every accepted CLEAR has taken effect in the
-       top and at whose end every accepted tile's update has landed (a
-       returned credit does not count)
+       first cycle in which every accepted packet has left its port
+       register, so that every accepted CLEAR has taken effect in the top,
+       and at whose end every accepted tile's update has landed (a returned
+       credit does not count)
    * - clamp
      - d+1
      - clamps hold every slice output low; every accepted packet has
@@ -368,8 +369,9 @@ state.
 
 The last update of the drain is written from the top's own registers at the
 end of d, so the clamps that close in d+1 cannot hold it back. A tile
-accepted alone in r drains in 9 cycles (d = r+9), and a CLEAR accepted
-alone in r in 2.
+accepted alone in r drains in 9 cycles (d = r+9), a CLEAR or a reserved
+packet accepted alone in r in 2, and a drain with nothing accepted in r
+ends at r+1.
 
 The drain takes at most 14 cycles after ``pwr_req`` is sampled high, so
 ``pwr_ack`` rises by r+18. From ``pwr_req`` low to ``pwr_ack`` low takes 267
