@@ -247,9 +247,10 @@ ci-steps:
 # then the project's own checks; every step and every check within a step runs, and the target fails if any failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 # Release 1.1 signs off the top of release 1.0 and its ECO side by side, and the own checks, the netlist
-# simulations and the hand-off then read the changed top (TOP_FINAL=hiz_top_eco).
+# simulations and the hand-off then read the changed top (TOP_FINAL=hiz_top_eco). The seed sweep and the
+# longest drains run on the patched RTL.
 SIGNOFF_STEPS := signoff-slice signoff-tops timing-summary test-timing-summary reset-x own-checks test-own-checks \
-  netlist-sims check-handoff test-check-handoff
+  netlist-sims bench-seeds-eco bench-drain-stream check-handoff test-check-handoff
 SIGNOFF_TOP_FINAL = hiz_top_eco
 SIGNOFF_ARGS ?=
 signoff-slice: views-slice
