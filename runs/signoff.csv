@@ -40,16 +40,16 @@ hiz_top_eco,bench_tiles_per_kcycle,2000
 hiz_top_eco,bench_tiles_per_kcycle_2x2,2000
 hiz_top_eco,bench_visible_cycles,12
 hiz_top_eco,bench_visible_cycles_contended,14
-hiz_top_eco,cell_area_um2,5942.72
+hiz_top_eco,cell_area_um2,5943.17
 hiz_top_eco,core_area_um2,95848
 hiz_top_eco,die_area_um2,171502
 hiz_top_eco,excepted_endpoints,12
 hiz_top_eco,exceptions,9
-hiz_top_eco,hold_slack_ns,0.010552
+hiz_top_eco,hold_slack_ns,0.012103
 hiz_top_eco,max_delays_ns,0.9433
 hiz_top_eco,period_ns,0.9433
-hiz_top_eco,power_mw,264.195
-hiz_top_eco,setup_slack_ns,0.076263
-hiz_top_eco,synth_cells,26743
+hiz_top_eco,power_mw,264.201
+hiz_top_eco,setup_slack_ns,0.076268
+hiz_top_eco,synth_cells,26505
 hiz_top_eco,timed_endpoints,47094
-hiz_top_eco,wire_length_um,678614
+hiz_top_eco,wire_length_um,678712
