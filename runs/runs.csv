@@ -49,3 +49,4 @@ eco_drain_1,844e9d1,drain ECO on the routed 1.0 top and its sign-off in parts (2
 mutant_survivors_2,35e8015,proofs of the surviving mutants (make formal),,,,,,,
 signoff_release_5,1f22f78,make signoff from a clean checkout (changed top of release 1.1),76.3,0.0,10.6,0,640,,42198
 eco_drain_2,2c4598a,drain ECO second build on the routed 1.0 top and its sign-off in parts (7 cells added, 26 nets rerouted),76.3,0.0,12.1,0,,,
+signoff_release_6,a8d26a2,make signoff from a clean checkout (changed top of release 1.1 second build),76.3,0.0,12.1,0,640,,42203
