@@ -134,11 +134,14 @@ run that shows the fix. Test names are the testbench's ``+test=`` runs.
        ``pwr_ack`` at r+20. The specification gives at most 14 cycles.
      - minor
      - Fixed in release 1.1 by an ECO: the drain no longer waits for
-       returned credits. The one-slice stream's 15 cycles remain (E3).
+       returned credits. The one-slice stream's 15 cycles remained in the
+       first build of 1.1 (E3), and its second build ends the drain in the
+       cycle of the last write, so they are 14 (rows F1 to F6).
      - ``make bench-seeds`` fails on ``mixed`` with seed 16 on the RTL of
        release 1.0 (run bench_seeds_1); the ECO's run list holds that seed
-       and passes it. The netlist power-down simulation's one-slice worst
-       cases drain in up to 15 cycles.
+       and passes it, and ``make bench-seeds-eco`` passes all 160 seeds.
+       The netlist power-down simulation's one-slice worst cases drain in
+       up to 14 cycles (run signoff_release_6).
 
 Release 1.1 drain change
 ------------------------

@@ -422,10 +422,10 @@ mid-sequence is served when the sequence ends. The domains, the supply
 states and the clamps are described in the document "Power intent".
 
 The cycle counts below were measured at the ports and inside on the final
-netlists of release 1.1 in run signoff_release_5 (``make power-down-top``
-inside it), and were the same for release 1.0 in runs signoff_release_3
-and power_down_2, apart from the drains with a CLEAR, which release 1.1
-shortens. Cycle r is the
+netlists of release 1.1 in run signoff_release_6 (``make power-down-top``
+inside it). Release 1.0 (runs signoff_release_3 and power_down_2) drained
+one cycle longer after the last tile and up to five cycles longer after a
+CLEAR. Cycle r is the
 cycle in which ``pwr_req`` is first high and u the cycle in which it is
 first low. The normal case has random traffic ahead of the request. The
 worst case has both ports offering a tile every cycle, all into one slice,
@@ -450,30 +450,31 @@ so that its input queue stays full.
      - r+1
      - r+1
    * - drain done (d)
-     - every accepted tile has landed in level 1 and level 2
+     - the last accepted tile's update lands in level 1 and level 2 at the
+       end of d
      - r+14 at most
-     - r+11
-     - r+15
+     - r+10
+     - r+14
    * - clamps closed
      - every slice output held low
      - d+1
-     - r+12
-     - r+16
+     - r+11
+     - r+15
    * - slice clock off
      - slice clock gates off
      - d+2
-     - r+13
-     - r+17
+     - r+12
+     - r+16
    * - slice reset
      - slice reset asserted
      - d+3
-     - r+14
-     - r+18
+     - r+13
+     - r+17
    * - acknowledge
      - ``pwr_ack`` high, VDD_SW may be removed
      - d+4
-     - r+15
-     - r+19
+     - r+14
+     - r+18
    * - supply off and on
      - your power manager
      - while ``pwr_ack`` is high

@@ -13,32 +13,36 @@ hardened slice partitions `hiz_slice` on a switched supply, 32 leaf banks
 The final top level (`make picture-top-final`): the L outline with its
 notch, the four slices, the M9 straps (green) and the M8 bridges between the
 slices (purple). The placed top with its level-1 macros near the south pins
-is in `doc/images/hiz_top_placed.png` (`make picture-top`), and the two
+is in `doc/images/hiz_top_placed.png` (`make picture-top`), and the seven
 gates of the release 1.1 change with the nets routed again around them in
 `doc/images/hiz_top_eco.png` (`make picture-eco`).
 
-**Release 1.1 is commit 1f22f78. It is not signed off.** It is
-release 1.0 with one engineering change to the top: the power-down drain
-no longer waits for the slices to return link credits, as the interface
-specification asks. The change is an RTL patch in `eco/` and a script on
-the routed top of release 1.0 that adds two AND gates beside the drain
-logic, moves no cell and routes nine nets again (document Release 1.1
-drain change, run `eco_drain_1`). One `make signoff` from a clean checkout
-of that commit with an empty build folder (run `signoff_release_5`)
-rebuilt both levels of release 1.0 from their frozen RTL and scripts,
-applied the change, ran the sign-off command on the slice, on the top of
-release 1.0 and on the changed top, ran every own check and the netlist
-simulations on the changed top, and built the hand-off from it. The slice ends SIGNOFF PASS.
-The top of release 1.0 and the changed top end SIGNOFF OPEN: every check
-passes except DRC, which stands open on a `tool:` row (the sign-off flags
-the 24 nm gap between a kit macro's own signal pin and its own rail; `make
-check-macro-spacing` stands in and finds no marker that the design adds).
-The change's own checks pass: equivalence to the patched RTL, the frozen
-layout and its goals. Only SIGNOFF PASS at every level signs the design
-off, so the block is handed off as release 1.1 from this run with the open
-items listed below. Later commits add run records, documents and the
-finished proofs in `formal/`, and change no design file, flow script or
-test of the sign-off.
+**Release 1.1 is commit a8d26a2. It is not signed off.** It is release 1.0
+with one engineering change to the top: the power-down drain ends in the
+cycle that writes the last update, without waiting for the slices to
+return link credits or for the cycle after the write, so it meets the
+interface specification's 14 cycles in every case (at most r+14, `pwr_ack`
+by r+18). The change is an RTL patch in `eco/` and a script on the routed
+top of release 1.0 that adds seven gates beside the drain logic, moves no
+cell and routes 26 nets again (document Release 1.1 drain change, run
+`eco_drain_2`). It replaces the first build of 1.1 at commit 1f22f78 (run
+`signoff_release_5`), which removed the credit wait alone and still drained
+in 15 cycles in one case. One `make signoff` from a clean checkout of
+a8d26a2 with an empty build folder (run `signoff_release_6`) rebuilt both
+levels of release 1.0 from their frozen RTL and scripts, applied the
+change, ran the sign-off command on the slice, on the top of release 1.0
+and on the changed top, ran every own check, the netlist simulations, the
+seed sweep and the longest drains on the changed top, and built the
+hand-off from it. The slice ends SIGNOFF PASS. The top of release 1.0 and
+the changed top end SIGNOFF OPEN: every check passes except DRC, which
+stands open on a `tool:` row (the sign-off flags the 24 nm gap between a
+kit macro's own signal pin and its own rail; `make check-macro-spacing`
+stands in and finds no marker that the design adds). The change's own
+checks pass: equivalence to the patched RTL, the frozen layout and its
+goals. Only SIGNOFF PASS at every level signs the design off, so the block
+is handed off as release 1.1 from this run with the open items listed
+below. Later commits add run records and documents, and change no design
+file, flow script or test of the sign-off.
 
 Release 1.0 is commit 82c853c (run `signoff_release_4`). The RTL of both
 releases (`rtl/`, `macros/`) is frozen at commit b9fcdfa; release 1.1
@@ -48,12 +52,13 @@ changes a patched copy of it.
 
 Each figure names the run behind it; `runs/runs.csv` is the run table and
 `runs/*.rst` holds a record of each run. Every figure below comes from run
-`signoff_release_5` on commit 1f22f78, for the changed top of release 1.1,
+`signoff_release_6` on commit a8d26a2, for the changed top of release 1.1,
 unless it names another. Every timing, power and drop figure rests on the
 typical-only models of the two memory macros (with a 10% derate) and on the
 specification's estimates of their power, so it is an estimate. The figures
 of the top of release 1.0 in the same run equal those of release 1.0 (run
-`signoff_release_4`).
+`signoff_release_4`), apart from one control mutant counted as a survivor
+(run `signoff_release_6`).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -61,11 +66,11 @@ of the top of release 1.0 in the same run equal those of release 1.0 (run
 | Throughput, 2x2 order | 2,000 tiles per 1,000 cycles | 2,000 |
 | Accept-to-visible latency, no contention | 12 cycles | 12 |
 | Latency under contention | 24 cycles (the specification's window) | 14 |
-| Mutants caught, top / slice | 85% of 30 and 70% of 20 | 86.7% and 100% / 93% and 85%; every survivor proved equivalent at the ports (`make formal`) |
+| Mutants caught, top / slice | 85% of 30 and 70% of 20 | 86.7% and 100% / 93% and 85%; every survivor proved equivalent at the ports (`make formal`, or by the sign-off itself for control mutant 106 of the 1.0 top) |
 | Coverage of lines and branches | 90% | 100% at both levels |
 | Slice setup / hold slack, sign-off | 0 or more | +43.8 ps / +7.1 ps |
-| Top setup / hold slack, sign-off, every mode | 0 or more | +76.3 ps / +10.6 ps |
-| Flat setup / hold slack across the levels | 0 or more | +24.2 ps (slow corner) / +10.6 ps (fast corner), every mode |
+| Top setup / hold slack, sign-off, every mode | 0 or more | +76.3 ps / +12.1 ps |
+| Flat setup / hold slack across the levels | 0 or more | +24.2 ps (slow corner) / +12.0 ps (fast corner), every mode |
 | Clock slew at registers, typical | 60 ps | slice 39.3 ps, top 37.7 ps |
 | Clock-path slew, every pin, every corner | 80 ps on `core_clk`, 200 ps on `scan_clk` | slice 70.2 ps, top 73.6 ps (`core_clk`) and 114.9 ps (`scan_clk`), slow |
 | Router markers | 0 | slice 0, top 0 |
@@ -81,31 +86,38 @@ of the top of release 1.0 in the same run equal those of release 1.0 (run
 | Top size at synthesis | 26,772 cells (plan, corrected) | 26,772 cells, 6,956 registers, 4 macros and 4 slices (`unit_sizes_1`) |
 | Scan chains | about 1,000 flops at most | 34 chains of 667 to 696 flops, all shift |
 | Power-down with VDD_SW unknown | no top output or always-on flop unknown | none unknown, refilled leaf matches the model |
-| Power-down drain | at most 14 cycles after `pwr_req` | 11 in the normal sequence, at most 12 with a CLEAR (17 in release 1.0), 15 when three tiles wait for one slice's link ahead of the last (open) |
-| ECO of release 1.1 | two cells added, none moved, nine nets routed again (the change's goals) | 2, 0, 9; setup +76.3 ps and hold +10.6 ps as in release 1.0 |
+| Power-down drain | at most 14 cycles after `pwr_req` | 10 in the normal sequence, at most 12 with a CLEAR (17 in release 1.0), 14 when three tiles wait for one slice's link ahead of the last (15 in release 1.0) |
+| ECO of release 1.1 | seven cells added, none moved, 26 nets routed again (the change's goals) | 7, 0, 26; setup +76.3 ps as in release 1.0, hold +12.1 ps (+10.6 ps in release 1.0) |
 
 ## What is closed and what is open
 
-Figures and verdicts here are those of run `signoff_release_5` (commit
-1f22f78), the release run of 1.1, unless they name another run.
+Figures and verdicts here are those of run `signoff_release_6` (commit
+a8d26a2), the release run of 1.1, unless they name another run.
 
 Closed:
 - the specification (`doc/interface.rst`), the plan, the integration notes,
-  the power-intent note and the design review, with the review of the
-  release 1.1 change (rows E1 to E6);
+  the power-intent note and the design review, with the reviews of the
+  release 1.1 change (rows E1 to E6 and F1 to F6);
 - the Murphi models of the slice pipeline and of the power messages (`make
-  model`), the latter with the drain rule of release 1.1 and a check that
-  the slice reset restores the link credits;
+  model`), the latter with the drain rule of release 1.1 (the drain may end
+  with the last update in the top's update register), a check that the
+  slice reset restores the link credits, and a fault copy that ends the
+  drain with an update still in a slice;
 - the RTL of both levels (frozen), the release 1.1 patch in `eco/`, the
   testbench with its reference model, the runs of each sign-off list
   passing on the RTL and on the netlists, mutants and coverage;
 - the release 1.1 change as a script on the routed top of release 1.0
   (`make eco-top`), with its own sign-off configuration
   (`signoff/hiz_top_eco.toml`): equivalence to the patched RTL, the
-  [frozen] table against the 1.0 layout and its goals of two cells added,
-  none moved and nine nets routed again;
-- a CLEAR in the drain: it drains in at most 12 cycles where release 1.0
-  took 17 (`drain` test);
+  [frozen] table against the 1.0 layout and its goals of seven cells
+  added, none moved and 26 nets routed again;
+- the power-down drain: at most 14 cycles in every case, 14 for the
+  one-slice stream and four tiles into an idle slice at the ports' rate
+  (15 in release 1.0 and in the first build of 1.1), at most 12 with a
+  CLEAR (17 in release 1.0). The `drain` test of the sign-off's run list
+  places d exactly by bin queries in each case, `make bench-drain-stream`
+  and the 160 seeds of `make bench-seeds-eco` pass, and the netlist
+  power-down simulation measures the same;
 - constraints for `func_on`, `func_off` and `scan_shift` at both levels,
   closed at the slow and fast corners at both levels and flat;
 - both levels to GDS, the slice's views for the top and the changed top's
@@ -121,16 +133,21 @@ Closed:
 - the project's own checks on the changed top, each seen to fail on its
   fault case: scan shift through all 34 chains, four-state reset, flat
   timing, SLVT share, utilization, channels, clock-path slew, clock
-  insertion and skew, macro pin spacing, the timing summary and the size of
-  each unit;
+  insertion and skew, macro pin spacing and the size of each unit. The
+  timing summary of `make signoff` covers the slice and the 1.0 top; on the
+  changed top it was run after the release run (`make
+  timing-summary-hiz_top_eco`, passed);
 - proofs, under the specification's rules alone, that each of the eight
   mutants that survived release 1.0 and the one new survivor of the change
   behaves as the RTL at every port, and of the three facts behind them: the
   slice reset's 8 edges with the clamps closed, an input queue that never
   holds more than one entry, and a free link credit for every tile (`make
   formal`, each proof failing with one rule dropped in `make test-formal`,
-  run `mutant_survivors_2`). The proofs were finished in commit bc93a5c, after
-  the release commit, and change no design file.
+  run `mutant_survivors_2`). The changed top of the release run drew the
+  same survivors. In the run's 1.0 top, control mutant 106 (a CLEAR leaving
+  a queue entry's cleared flag low) counts as a survivor because the
+  sign-off's own proof stopped undecided; the changed top's run proved the
+  same mutant of the same slice RTL equivalent.
 
 Open:
 - DRC of every level, `tool:` rows in `signoff/pending`. The sign-off draws
@@ -141,17 +158,16 @@ Open:
   draw (runs `drc_draws_1` and `drc_retry_1`, sign-off 1.6d). Stand-in: the
   project's own check `make check-macro-spacing` runs the kit's deck around
   every macro with and without the design's shapes and finds no marker that
-  the design adds, at either level.
-- The power-down drain still takes 15 cycles, one more than the
-  specification's 14, when a tile accepted in the cycle of the request
-  waits behind three others for one slice's link: at one phase of four of a
-  stream into one slice, after four tiles into an idle slice at the ports'
-  rate, and in 14 of the 160 random runs of the seed sweep. `pwr_ack` can
-  then rise at r+19. `make bench-drain-stream` and `make bench-seeds-eco`
-  fail on these cases and are kept as failing tests outside `make signoff`
-  (row `power-drain`, runs `bench_seeds_2` and `eco_drain_1`). The fix
-  needs a crossbar that admits fewer tiles ahead of a new one, which was not
-  part of this change. The integration notes tell you to allow 19 cycles.
+  the design adds, at either level. The release run of the second build
+  of 1.1 tried the rows again with sign-off 1.6d and found the same 640
+  markers at each top.
+- Weaknesses that stay listed: the power-message model has no level 2, so
+  the holding-register term of the drain is checked by the testbench and
+  the netlist simulation alone; the review's state with a tile waiting in
+  the link buffer while a second beat is sent was not reached from the
+  ports, so a five-tile burst stands in for it; the review's r+13 for a
+  CLEAR beside a stream was not reproduced (r+12 at worst); `make signoff`
+  does not run the timing summary on the changed top.
 - No tool on this machine reads the UPF for sign-off. `make check-upf` holds
   its names and clamp structure to the layout, and the power-down simulation
   checks what it intends.
@@ -186,8 +202,8 @@ targets:
 | `make picture-slice`, `make picture-top`, `make picture-top-final` | the layout pictures |
 | `make eco`, `make picture-eco` | the release 1.1 change on the routed top, and its picture |
 | `make signoff-eco` | the sign-off of the changed top |
-| `make bench-seeds`, `make bench-seeds-eco` | 160 seeds of the top's testbench on the RTL of release 1.0 or 1.1; both fail on 14 seeds, listed misses |
-| `make bench-drain-stream` | the drains of one slice's stream on the RTL of release 1.1; fails at 15 cycles, a listed miss |
+| `make bench-seeds`, `make bench-seeds-eco` | 160 seeds of the top's testbench on the RTL of release 1.0 (fails on 14 seeds, the drain of release 1.0) or 1.1 (passes) |
+| `make bench-drain-stream` | the longest drains on the RTL of release 1.1 (d = r+14) |
 | `make formal`, `make test-formal` | the proofs of the surviving mutants and of the slice's facts, and their fault runs |
 
 Results go to `build/`, which you may point at a cache folder.
