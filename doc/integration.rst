@@ -578,7 +578,7 @@ Open tool items
 ---------------
 
 The top is not signed off. Its DRC stands open on a ``tool:`` row for rule
-M4.S.2 in ``signoff/pending``, and the slice has the same row. The sign-off
+M4.S.2 in ``tb/pending``, and the slice has the same row. The sign-off
 draws each kit macro's abstract into the layout and marks the 24 nm gap
 between a macro's signal pin and its own M4 supply rail, where no shape of
 the design takes part (640 markers in the sampled windows of the top in run

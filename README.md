@@ -150,7 +150,7 @@ Closed:
   same mutant of the same slice RTL equivalent.
 
 Open:
-- DRC of every level, `tool:` rows in `signoff/pending`. The sign-off draws
+- DRC of every level, `tool:` rows in `tb/pending`. The sign-off draws
   each kit macro's LEF pins and rails into the layout and flags M4.S.2 in the
   24 nm gap between a signal pin and that macro's own rail. No shape of the
   design takes part. The tops show such markers in every draw; the slice's
