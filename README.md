@@ -184,27 +184,40 @@ KLayout. The test command is:
 
     make ci
 
-It runs the function checks of both levels and of the release 1.1 change
-(lock, design, bench on the RTL, coverage and mutants), the four-state reset check of the RTL, the slice flow through
-global placement with equivalence of its netlist to the RTL, the early
-sign-off runs of both levels, and the floorplan and scan checks. Other
-targets:
+The repository holds two builds. `GNUmakefile`, which make reads first,
+builds release 1.2 in `build/1.2/`: the RTL of release 1.1 (the frozen
+`rtl/` with the patches in `eco/`) with the patches in
+`release/1.2/patches/` applied to a copy, and the release 1.1 flow scripts
+except those that `release/1.2/flow/` replaces. The `Makefile` is the build
+of release 1.1, kept as it was released, in `build/`. Every target X of it
+runs as `make X-1.1`, and `make signoff-1.1` rebuilds and signs off release
+1.1 as run `signoff_release_6` did. `release/1.1/sources.sha256` lists the
+checksums of the 163 sources that this build reads, taken from commit
+a8d26a2 (the testbench is now the locked one), and
+`release/1.1/record.sha256` those of its recorded figures.
+
+`make ci` checks the release 1.1 sources against those lists (and that the
+check fails on a damaged copy), runs the function checks of release 1.1
+(lock, design, bench on the RTL, coverage and mutants of the slice, the
+top and the changed top), the function checks of release 1.2, the
+four-state reset check of the 1.2 RTL, the 1.2 slice flow through global
+placement with equivalence of its netlist to the RTL, the early sign-off
+runs of both 1.2 levels, and the floorplan and scan checks. Other targets:
 
 | Target | What it builds |
 |---|---|
 | `make model` | the protocol models (needs the `rumur` package) |
-| `make place-slice`, `make views-slice` | the slice through placement, or to GDS and its views |
-| `make place-top`, `make finish-top`, `make views-top` | the top through placement, to GDS, or its views for the chip |
-| `make signoff` | both levels of release 1.0 to GDS, the release 1.1 change, the sign-off command on the slice and on both tops, the project's own checks on the changed top and the hand-off |
-| `make handoff`, `make check-handoff` | the hand-off folder `build/handoff/` with its manifest, and its read-back |
+| `make place-slice`, `make views-slice` | the 1.2 slice through placement, or to GDS and its views |
+| `make place-top`, `make finish-top`, `make views-top` | the 1.2 top through placement, to GDS, or its views for the chip |
+| `make signoff` | the release run of 1.2: both levels to GDS, the sign-off command on each, the project's own checks, the netlist simulations, the seed sweep, the longest drains and the hand-off |
+| `make signoff-1.1` | the release run of 1.1 (`make signoff` of the `Makefile`) |
+| `make handoff`, `make check-handoff` | the hand-off folder `build/1.2/handoff/` with its manifest, and its read-back |
 | `make check-upf`, `make timing-summary`, `make clock-report`, `make unit-sizes` | the power-intent check, worst endpoints, clock insertion and skew, cells by unit |
 | `make own-checks`, `make netlist-sims` | the project's own layout checks and netlist simulations |
 | `make picture-slice`, `make picture-top`, `make picture-top-final` | the layout pictures |
-| `make eco`, `make picture-eco` | the release 1.1 change on the routed top, and its picture |
-| `make signoff-eco` | the sign-off of the changed top |
-| `make bench-seeds`, `make bench-seeds-eco` | 160 seeds of the top's testbench on the RTL of release 1.0 (fails on 14 seeds, the drain of release 1.0) or 1.1 (passes) |
-| `make bench-drain-stream` | the longest drains on the RTL of release 1.1 (d = r+14) |
-| `make formal`, `make test-formal` | the proofs of the surviving mutants and of the slice's facts, and their fault runs |
+| `make bench-seeds`, `make bench-drain-stream-1.2` | 160 seeds of the top's testbench and the longest drains on the RTL of release 1.2 |
+| `make eco-1.1`, `make bench-seeds-eco-1.1` | the release 1.1 change on the routed top of release 1.0, and its seed sweep |
+| `make formal-1.1`, `make test-formal-1.1` | the proofs of the surviving mutants and of the slice's facts on the 1.1 RTL, and their fault runs |
 
 Results go to `build/`, which you may point at a cache folder.
 
@@ -215,6 +228,7 @@ Results go to `build/`, which you may point at a cache folder.
 | `doc/` | the plan, the interface specification, integration notes, the design review, the protocol models |
 | `rtl/` | SystemVerilog of the slice, the top and the wrappers |
 | `eco/` | the release 1.1 change: patches of the RTL and the tests, and its design file |
+| `release/` | the source checksums of release 1.1, and the patches and scripts of release 1.2 |
 | `formal/` | proofs of the surviving mutants |
 | `macros/` | behavioural models of the two memory macros |
 | `tb/` | the testbench and its reference model |
@@ -223,6 +237,6 @@ Results go to `build/`, which you may point at a cache folder.
 | `constraints/` | SDC of both levels, by clock, interface and mode |
 | `flow/`, `scripts/` | layout scripts by level and stage, and the floorplan checks |
 | `tools/` | everything that names the implementation tools |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `signoff/` | sign-off configurations and locked limits (open items are in `tb/pending`) |
 | `runs/` | run table and run records |
 | `upf/` | power intent |
