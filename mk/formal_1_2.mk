@@ -1,0 +1,42 @@
+# Proofs of the release 1.2 slice
+
+.PHONY: formal-1.2 test-formal-1.2 formal-1.2-tree
+
+# Every variable here is read in recipes alone, so the file can be included before BUILD is set.
+# The queue, cleared and reach tasks of slice.sby probe the registers of the four-entry queue, which the
+# release 1.2 queue does not have, so queue.sby proves their facts on the one-entry queue in their place.
+FORMAL_1_2 = $(BUILD)/formal-1.2
+FORMAL_1_2_JOBS = 2
+FORMAL_1_2_PROOFS = queue:queue queue:queue_reach slice:credit slice:merge slice:clearwait
+FORMAL_1_2_FAULTS = queue:queue_drop queue:queue_short slice:credit_drop slice:merge_drop slice:clearwait_drop
+
+# Give the proofs a copy of the proof files next to the release 1.2 RTL
+# The proof files read ../rtl, so the copy links rtl to the patched sources.
+formal-1.2-tree: source-1.2
+	@rm -rf $(FORMAL_1_2)/tree
+	@mkdir -p $(FORMAL_1_2)/tree
+	@cp -r formal $(FORMAL_1_2)/tree/formal
+	@ln -s $(abspath $(R12_SOURCE))/rtl $(FORMAL_1_2)/tree/rtl
+	@echo "formal-1.2: proofs read $(R12_SOURCE)/rtl"
+
+# Run each task of a proof file and print its status and time
+# $(1) list of file:task pairs, $(2) status that each must end in
+define formal_1_2_run
+	@echo $(1) | tr ' ' '\n' | xargs -P $(FORMAL_1_2_JOBS) -I{} sh -c ' \
+	  file=$${1%%:*}; task=$${1##*:}; dir=$(abspath $(FORMAL_1_2))/$${file}_$${task}; start=$$(date +%s); \
+	  echo "formal-1.2: $$file $$task running"; \
+	  (cd $(FORMAL_1_2)/tree/formal && sby -f $$file.sby -d $$dir $$task) > $$dir.log 2>&1; \
+	  echo "formal-1.2: $$file $$task $$(cut -d" " -f1 $$dir/status 2>/dev/null || echo ERROR) in $$(( $$(date +%s) - start )) s"' sh {}
+	@failed=0; for pair in $(1); do \
+	  file=$${pair%%:*}; task=$${pair##*:}; status=$$(cut -d' ' -f1 $(FORMAL_1_2)/$${file}_$${task}/status 2>/dev/null); \
+	  if [ "$$status" != "$(2)" ]; then echo "formal-1.2: $$file $$task ended in $${status:-no status}, not $(2)"; failed=1; fi; \
+	done; [ $$failed -eq 0 ] && echo "formal-1.2: all $(words $(1)) tasks ended in $(2)"
+endef
+
+# Prove the queue and the slice facts on the release 1.2 RTL
+formal-1.2: formal-1.2-tree
+	$(call formal_1_2_run,$(FORMAL_1_2_PROOFS),PASS)
+
+# Drop one rule, or one queue entry, from each proof, which must then fail
+test-formal-1.2: formal-1.2-tree
+	$(call formal_1_2_run,$(FORMAL_1_2_FAULTS),FAIL)
