@@ -3,12 +3,15 @@
 .PHONY: formal-1.2 test-formal-1.2 formal-1.2-tree
 
 # Every variable here is read in recipes alone, so the file can be included before BUILD is set.
-# The queue, cleared and reach tasks of slice.sby probe the registers of the four-entry queue, which the
-# release 1.2 queue does not have, so queue.sby proves their facts on the one-entry queue in their place.
+# The queue, cleared and reach tasks of slice.sby and the credit, buffer and ECO tasks of top.sby probe the
+# registers of the four-entry queue, which the release 1.2 queue does not have. queue.sby proves the slice's
+# facts on the one-entry queue in their place, and links.sby the links' credits and buffers.
 FORMAL_1_2 = $(BUILD)/formal-1.2
 FORMAL_1_2_JOBS = 2
-FORMAL_1_2_PROOFS = queue:queue queue:queue_reach slice:credit slice:merge slice:clearwait
-FORMAL_1_2_FAULTS = queue:queue_drop queue:queue_short slice:credit_drop slice:merge_drop slice:clearwait_drop
+FORMAL_1_2_PROOFS = queue:queue queue:queue_reach slice:credit slice:merge slice:clearwait \
+  top:slicereset top:clamp top:reach
+FORMAL_1_2_FAULTS = queue:queue_drop queue:queue_short slice:credit_drop slice:merge_drop slice:clearwait_drop \
+  top:slicereset_drop top:clamp_drop
 
 # Give the proofs a copy of the proof files next to the release 1.2 RTL
 # The proof files read ../rtl, so the copy links rtl to the patched sources.

@@ -107,10 +107,13 @@ picture-top-final: finish-top
 CLEAN_DIRS += $(TOP)
 
 # Settings by stage after placement
+# The port registers are clocked ahead of the mean arrival by this much at the slow corner, within the
+# sign-off's window of 5% of the period (47 ps) for registers on port paths.
+PORT_CLOCK_LEAD_PS = 35
 # From the tree on, every stage repairs and reports at the slow and fast corners.
 TOP_CORNERS = FAST_MACRO_LIB_FILES="$(LIB_DIR)/fakeregfile_128x64.lib $(SLICE_VIEW_FAST_LIB)"
 TOP_REPAIR = SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=10
-TOP_CTS = CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+TOP_CTS = CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L PORT_CLOCK_LEAD_PS=$(PORT_CLOCK_LEAD_PS) \
   CTS_BUFFERS="BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   CTS_ARGS="$(PNR_CTS_ARGS)"
 TOP_ROUTE = GRT_ADJUST_M2=0.2 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.1 ROUTE_SETUP_FLOOR=-15 \
@@ -119,13 +122,15 @@ TOP_FINISH = KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_KEEP_ABSTRACT='f
   GDS_FILES="$(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BUILD)/hiz_slice/final.gds"
 
 cts-top: place-top
-	$(call stage,$(TOP)/cts.stamp,$(TOP)/place.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,clock.tcl) \
+	$(call stage,$(TOP)/cts.stamp,$(TOP)/place.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,clock.tcl) flow/hiz_top/clock.tcl \
+	  $(PNR_HOOK_HOLD_MISSED) \
 	  $(SLICE_VIEW_FAST_LIB), \
 	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_REPAIR) $(TOP_CTS) ODB_FILE=$(TOP)/place.odb \
 	  $(PNR_RUN) $(call top_script,clock.tcl) > $(TOP)/cts.log 2>&1)
 
 route-top: cts-top
-	$(call stage,$(TOP)/route.stamp,$(TOP)/cts.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,route.tcl) \
+	$(call stage,$(TOP)/route.stamp,$(TOP)/cts.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,route.tcl) flow/hiz_top/route.tcl \
+	  $(PNR_HOOK_HOLD_MISSED) \
 	  $(SLICE_VIEW_FAST_LIB), \
 	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_REPAIR) $(TOP_ROUTE) ODB_FILE=$(TOP)/cts.odb \
 	  $(PNR_RUN) $(call top_script,route.tcl) > $(TOP)/route.log 2>&1)

@@ -50,3 +50,14 @@ mutant_survivors_2,35e8015,proofs of the surviving mutants (make formal),,,,,,,
 signoff_release_5,1f22f78,make signoff from a clean checkout (changed top of release 1.1),76.3,0.0,10.6,0,640,,42198
 eco_drain_2,2c4598a,drain ECO second build on the routed 1.0 top and its sign-off in parts (7 cells added, 26 nets rerouted),76.3,0.0,12.1,0,,,
 signoff_release_6,a8d26a2,make signoff from a clean checkout (changed top of release 1.1 second build),76.3,0.0,12.1,0,640,,42203
+power_breakdown_1,4f1b93a,workload power by rail unit and kind from the sign-off of signoff_release_6 (make power-breakdown),,,,,,,
+inserted_cells_1,185ee01,census of the cells added after synthesis on the release 1.1 layouts of signoff_release_6,,,,,,,42196
+inserted_cells_1_top_cts,185ee01,top clock tree up to its repair calls from the release place.odb (1178 hold endpoints),-236.3,,-50.8,,,,
+inserted_cells_1_top_route,185ee01,top global route up to its hold repair from the release cts.odb,60.7,,0.8,,,,
+inserted_cells_1_slice_cts,185ee01,slice clock tree up to its repair calls from the release place.odb,33.6,,-2.7,,,,
+inserted_cells_1_port_gates_2,185ee01,top tree and global route repair with port gates fed two buffers nearer the root (5242 hold buffers),1.8,,10.3,,,,
+link_storage_1,185ee01,link storage occupancy (170 runs) and proofs (make formal-links-1.2),,,,,,,
+top_hold_1_base,26384b5,release 1.2 top final with the release 1.1 scripts (7581 hold buffers),36.7,0.0,25.9,,,,42494
+top_hold_1_early,26384b5,release 1.2 top final with port gates 35 ps early and hold padding below the margin at global route (3755 hold buffers),42.6,0.0,12.4,,,,38320
+top_hold_1_both,26384b5,release 1.2 top final with port gates 35 ps early and hold padding below the margin at both repairs (3555 hold buffers),48.6,0.0,15.7,,,,37712
+top_hold_1_lead40,26384b5,release 1.2 top final as top_hold_1_both with a 40 ps lead (3571 hold buffers),46.2,0.0,16.1,,,,38558

@@ -20,6 +20,7 @@ CLASSES = [
     ("port buffer, by name", r".+_buffer\d*"),
     ("clock tree", r"clkbuf_.+"),
     ("clock tree, macro leaf", r"(level1|bank)_clock_buffer_\d+"),
+    ("clock tree, port gate feed", r"port_clock_buffer_\d+_\d+"),
     ("scan output buffer", r"scan_out_buffer_\d+"),
     ("ECO", r"eco_.+"),
 ]
