@@ -472,3 +472,148 @@ are those of run signoff_release_3 (top, 42,196 cells; slice, 19,308
 cells). Most of the top's growth from synthesis to layout is hold buffers
 (7,695) and setup repair buffers (4,714), with 1,098 input and 39 output
 buffers at the ports, counted by name on the final DEF of that run.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of both levels from the RTL of release 1.1,
+with the recoveries below. It keeps the ports and their budgets, the locked
+limits, the three modes and their constraints, the clock uncertainty, the
+5% derates, the clocks, scan with every register on one of 34 chains, the
+UPF, the clamps and the power sequence, the drain bound and the drain cycles
+of release 1.1, the throughput and the latency. Release 1.1 stays buildable
+beside it (``make signoff-1.1``).
+
+Cells added by the layout flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top of release 1.1 grows from 26,772 cells at synthesis to 42,196 on
+its final layout, and the slice from 17,346 to 19,308 (run inserted_cells_1,
+on the layouts of run signoff_release_6). ``make inserted-cells`` counts
+each cell by class and by the path it serves, exactly to the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``hiz_top``
+     - ``hiz_slice``
+   * - hold repair
+     - 7,695
+     - 166
+   * - placement repair (repeaters of timing-driven placement)
+     - 4,363
+     - 1,403
+   * - electrical repair and tie cells
+     - 1,579
+     - 6
+   * - port buffers
+     - 1,173
+     - 290
+   * - setup repair after the tree
+     - 522
+     - 146
+   * - clock tree
+     - 238
+     - 102
+   * - synthesized cells removed
+     - -146
+     - -151
+
+Of the top's hold buffers, 7,023 sit on the footprint ports, about 6.5 for
+each bit. A footprint input may change at the mean clock arrival, and the
+port registers are clocked about 17 ps after it, behind their clock gates.
+The hold check takes the mean arrival early and the register's late, so the
+5% derates on about 400 ps of tree add another 41 ps, and each bit needs
+about 60 ps of delay at the slow corner. At global route the repair also
+padded bits that already met its margin, about 2,300 buffers. Another 391
+serve scan stitches between flops on clock leaves up to 43 ps apart, and
+118 the inputs of the level-1 macros, whose clock pins are reached after
+the registers that drive them. The placement repeaters serve long wires,
+1,687 of them on the links to slices 2 and 3 beyond the notch. The slice
+shows the port effect on a smaller scale (111 hold buffers on its link
+ports).
+
+Workload power
+~~~~~~~~~~~~~~
+
+At the workload the block takes 264.2 mW (run signoff_release_6, typical
+corner, activity of the testbench's ``workload`` test). VDD carries 64.1 mW
+for the top and VDD_SW 200.1 mW for the four slices (run
+power_breakdown_1, ``make power-breakdown``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - VDD (mW)
+     - VDD_SW (mW)
+   * - macros, by their Liberty models
+     - 22.93
+     - 91.68
+   * - macros, the specification's estimates
+     - 4.80
+     - 57.60
+   * - clock tree
+     - 3.90
+     - 7.85
+   * - flip-flops, internal and outputs
+     - 12.25
+     - 23.47
+   * - logic
+     - 19.67
+     - 15.35
+   * - leakage
+     - 0.54
+     - 4.15
+
+The macros take 181.7 mW. The kit's models charge every edge of a macro's
+clock pins whether the macro is enabled or not, so a leaf bank takes
+2.99 mW and a level-1 macro, with two clocked ports, 5.86 mW before the
+estimate is added. The links take 22.0 mW of the top, most of it in the
+repeaters of the link wires, and the input queue and the merge take 4.5 and
+4.0 mW of each slice. Every flip-flop's clock pin takes about 1.28 uW
+whether it loads or not. Every figure rests on typical-only macro models and
+is an estimate.
+
+Recoveries
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recovery
+     - Cause
+     - Expected saving
+   * - the slice's input queue holds one tile, and the top keeps its four
+       credits (``release/1.2/patches/10-slice-queue.patch``)
+     - the queue never holds more than one entry under the link rules
+     - about 1,600 registers and 6,500 cells a slice at synthesis, about
+       13 mW
+   * - the port clock gates are fed ahead of the tree, so the port
+       registers are clocked about 35 ps before the mean at the slow corner
+     - port registers clocked after the mean under the derates
+     - about 4,500 hold buffers
+   * - the hold repair pads only the ends below its margin
+     - padding of ends that meet the margin
+     - about 2,000 hold buffers
+   * - the level-1 macros' clocks and each leaf bank's clock are gated by
+       their enables
+     - the macro models charge every clock edge
+     - about 15 mW on VDD and 8 mW on VDD_SW
+   * - registers that load seldom (cleared flags, level 2, merge operands)
+       are clocked through gates
+     - their clock pins toggle every cycle
+     - about 8 mW
+
+The links' whole-tile buffers and beat registers stay as they are. Every one
+of them fills under the link rules, and the buffer holds a waiting tile for
+one cycle in about a quarter of the workload's cycles (run link_storage_1,
+``make formal-links-1.2``), so cutting it would cost throughput. Only eight
+counter bits of the four links never set, which is not worth a change.
+
+The slice's outline shrinks with its cells, since the floorplan sizes it for
+54% utilization, and the top's L outline follows the slices, with the same
+channels, notch, pin edges and bump pitch. The port buffers, which the
+sign-off requires at every switching port, and the repeaters of the long
+link wires, which the L outline sets, stay.
