@@ -14,11 +14,15 @@ FORMAL_1_2_FAULTS = queue:queue_drop queue:queue_short slice:credit_drop slice:m
   top:slicereset_drop top:clamp_drop
 
 # Give the proofs a copy of the proof files next to the release 1.2 RTL
-# The proof files read ../rtl, so the copy links rtl to the patched sources.
+# The proof files read ../rtl, so the copy links rtl to the patched sources. The slice of release 1.2 clocks
+# its banks, flags and merge registers through gates, so the copy of slice.sby also reads the gate and its
+# cell and proves with every clock edge apart.
 formal-1.2-tree: source-1.2
 	@rm -rf $(FORMAL_1_2)/tree
 	@mkdir -p $(FORMAL_1_2)/tree
 	@cp -r formal $(FORMAL_1_2)/tree/formal
+	@sed -i -e 's/^\[options\]$$/[options]\nmulticlock on/' -e 's/--top slice_check hiz_leaf_bank.sv/--top slice_check cells.sv hiz_clock_gate.sv hiz_leaf_bank.sv/' \
+	  -e 's|^macro_boxes.v$$|cells.sv\nmacro_boxes.v\n../rtl/lib/hiz_clock_gate.sv|' $(FORMAL_1_2)/tree/formal/slice.sby
 	@ln -s $(abspath $(R12_SOURCE))/rtl $(FORMAL_1_2)/tree/rtl
 	@echo "formal-1.2: proofs read $(R12_SOURCE)/rtl"
 

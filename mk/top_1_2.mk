@@ -122,7 +122,7 @@ TOP_FINISH = KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_KEEP_ABSTRACT='f
   GDS_FILES="$(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BUILD)/hiz_slice/final.gds"
 
 cts-top: place-top
-	$(call stage,$(TOP)/cts.stamp,$(TOP)/place.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,clock.tcl) flow/hiz_top/clock.tcl \
+	$(call stage,$(TOP)/cts.stamp,$(TOP)/place.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,clock.tcl) \
 	  $(PNR_HOOK_HOLD_MISSED) \
 	  $(SLICE_VIEW_FAST_LIB), \
 	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_REPAIR) $(TOP_CTS) ODB_FILE=$(TOP)/place.odb \

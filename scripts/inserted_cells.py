@@ -21,6 +21,8 @@ CLASSES = [
     ("clock tree", r"clkbuf_.+"),
     ("clock tree, macro leaf", r"(level1|bank)_clock_buffer_\d+"),
     ("clock tree, port gate feed", r"port_clock_buffer_\d+_\d+"),
+    ("clock tree, gate copy", r"clone_\d+_.+"),
+    ("clock gate enable buffer", r"clkgate_enable\d+"),
     ("scan output buffer", r"scan_out_buffer_\d+"),
     ("ECO", r"eco_.+"),
 ]
