@@ -9,14 +9,16 @@
 FORMAL_1_2 = $(BUILD)/formal-1.2
 FORMAL_1_2_JOBS = 2
 FORMAL_1_2_PROOFS = queue:queue queue:queue_reach slice:credit slice:merge slice:clearwait \
-  top:slicereset top:clamp top:reach
+  top:slicereset top:clamp top:reach gates:flags gates:merge
 FORMAL_1_2_FAULTS = queue:queue_drop queue:queue_short slice:credit_drop slice:merge_drop slice:clearwait_drop \
-  top:slicereset_drop top:clamp_drop
+  top:slicereset_drop top:clamp_drop gates:flags_drop gates:flags_drop_read \
+  gates:flags_drop_clear gates:merge_drop gates:merge_drop_merged
 
 # Give the proofs a copy of the proof files next to the release 1.2 RTL
 # The proof files read ../rtl, so the copy links rtl to the patched sources. The slice of release 1.2 clocks
 # its banks, flags and merge registers through gates, so the copy of slice.sby also reads the gate and its
-# cell and proves with every clock edge apart.
+# cell and proves with every clock edge apart. gates.sby compares the gated modules with those of release 1.1,
+# which it reads from ../rtl_1_1, linked to the repository's own RTL.
 formal-1.2-tree: source-1.2
 	@rm -rf $(FORMAL_1_2)/tree
 	@mkdir -p $(FORMAL_1_2)/tree
@@ -24,7 +26,8 @@ formal-1.2-tree: source-1.2
 	@sed -i -e 's/^\[options\]$$/[options]\nmulticlock on/' -e 's/--top slice_check hiz_leaf_bank.sv/--top slice_check cells.sv hiz_clock_gate.sv hiz_leaf_bank.sv/' \
 	  -e 's|^macro_boxes.v$$|cells.sv\nmacro_boxes.v\n../rtl/lib/hiz_clock_gate.sv|' $(FORMAL_1_2)/tree/formal/slice.sby
 	@ln -s $(abspath $(R12_SOURCE))/rtl $(FORMAL_1_2)/tree/rtl
-	@echo "formal-1.2: proofs read $(R12_SOURCE)/rtl"
+	@ln -s $(abspath rtl) $(FORMAL_1_2)/tree/rtl_1_1
+	@echo "formal-1.2: proofs read $(R12_SOURCE)/rtl, and release 1.1 from rtl"
 
 # Run each task of a proof file and print its status and time
 # $(1) list of file:task pairs, $(2) status that each must end in
