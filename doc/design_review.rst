@@ -309,3 +309,132 @@ the row-major order its rate.
        would also fail.
      - ``make eco-find`` log (run eco_drain_2).
 
+
+Release 1.2 recoveries
+----------------------
+
+The plan of release 1.2 (document Sebastopol-HZ design plan, section
+Release 1.2) was reviewed against the requirements by a reviewer who had no
+part in it and who had only the requirements, the plan and the interface
+specification. The reviewer worked the one-entry queue through the
+row-major stream and the refill, the CLEAR and the drain with the smaller
+queue (worst d = r+14, found sound), the power sequence, the port timing
+after the early port clock, scan and the clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R12-1
+     - In the full-rate row-major stream a slice's second tile is read
+       three cycles after its first beat, and the next tile's second beat
+       lands at the edge that reads it. One entry serves only if it can be
+       freed and loaded at the same edge. The cited proof ran on the
+       four-entry RTL, and at most three credits are ever out, so nothing
+       at the ports would stop an overrun.
+     - major
+     - The entry loads on a push whether or not its tile leaves at that
+       edge, and a refill beat writes the banks from the beat register
+       without entering the queue. The plan states the rule. An assertion
+       in the queue fails a push into a held entry that does not leave.
+     - ``make formal`` task queue:queue on the 1.2 RTL (no overflow, every
+       credited tile finds the entry, four credits); ``workload`` and the
+       160 seeds of ``make bench-seeds``.
+   * - R12-2
+     - With the port registers clocked 35 ps early, hold moves to their
+       outputs: port register to link buffer and beat register paths, and
+       scan stitches out of the port registers.
+     - minor
+     - None needed: the hold repair pads these paths where they miss, and
+       the counts show no growth there.
+     - Run top_hold_1: hold buffers on register to register paths 98 in
+       release 1.1's scripts and 54 to 129 with the early port clock; the
+       sign-off's hold check of every mode and corner.
+   * - R12-3
+     - The lead of 35 ps has no stated check against the sign-off's window
+       for registers on port paths, no fast-corner figure and no way to
+       build it, since the tree builder sets no latency per group.
+     - minor
+     - The clock script builds it: once the tree stands, each port gate is
+       fed by a chain of buffers from a net nearer the root, chosen by the
+       timer, never more than 40 ps from the mean at the slow corner (the
+       window is 5% of the period, 47 ps, at every corner).
+     - The clock stage's log gives each gate's offset (run top_hold_1);
+       the sign-off's clocks check on the 1.2 top.
+   * - R12-4
+     - A gated register group must load on every cause. Without the refill
+       in the cleared flags' enable, every flag stays set after power-up
+       and the first tile merges onto the full range. Without reset in a
+       gate's enable, the registers keep an unknown value.
+     - major
+     - Every group's enable holds reset, CLEAR, the read drop and the
+       refill drop of its 32 flags, and the CLEAR pair's gate opens on
+       reset and CLEAR. The top's level 2 is not gated in release 1.2.
+     - ``power`` (power-down and refill against the model), the reset
+       seeds, ``make reset-x`` on the 1.2 RTL.
+   * - R12-5
+     - If the forwarding state sits in a gated group and loads only on a
+       read, a tile after a CLEAR at the address of the tile before it
+       forwards that tile's merged result and loses the CLEAR.
+     - major
+     - The merge operands and the forwarding selects load on ``read`` and
+       the merged tile on ``merge_valid``, the load enables that release
+       1.1 gave them, so they load in the same cycles.
+     - ``clear``, ``sameaddr``, the 160 seeds.
+   * - R12-6
+     - The SLVT share is a ratio of cells, so removing cells raises it:
+       above 20.7% (slice) or 23.7% (top) in release 1.1 it would break 28%.
+     - note
+     - Release 1.1 has 1.83% (slice) and 3.47% (top).
+     - ``make check-slvt`` on the 1.2 layouts.
+   * - R12-7
+     - The test enable of the new clock gates is not stated. A gate whose
+       enable comes from shifting flops would hold them in shift and break
+       the chain.
+     - major
+     - Every new gate takes ``scan_en`` as its test enable, as the slice
+       and port gates do.
+     - ``make scan-shift-slice`` and ``make scan-shift-top`` on the 1.2
+       netlists.
+   * - R12-8
+     - The slice's chains shrink to about 400 flops, against about 700 in
+       the interface specification and at most about 1,000 in the plan.
+     - minor
+     - The plan's release 1.2 section gives the 1.2 chains. The interface
+       specification keeps the figures of release 1.1, which still reads
+       it.
+     - ``make check-floorplan-slice`` lists the chains.
+   * - R12-9
+     - A saving of about 6,500 cells a slice in the queue alone cannot be
+       right by the plan's unit table.
+     - minor
+     - The plan gives the saving of the whole slice at synthesis, 17,354
+       to 10,864 cells with the queue cut alone.
+     - Synthesis of the 1.2 slice.
+   * - R12-10
+     - The macro rows of the power table add to 177.0 mW, not the 181.7 mW
+       of the text, and the figures per macro differ from the table's.
+     - minor
+     - The plan gives the macros' power by their models with and without
+       leakage (114.6 and 119.3 mW), so that 119.3 and the 62.4 mW of
+       estimates add to 181.7 mW.
+     - Run power_breakdown_1.
+   * - R12-11
+     - Every leaf bank is busy in every cycle at full rate, so an 8 mW
+       saving from its gate is not derived.
+     - minor
+     - The plan gives the measured gains of each gating patch.
+     - The sign-off's power check on the 1.2 layouts.
+   * - R12-12
+     - A gated macro holds its output after an idle edge where the model
+       drives an unknown value, so a mis-timed use of macro data shows a
+       plausible stale value in simulation.
+     - minor
+     - A monitor checks that nothing uses a gated macro's output after an
+       edge of its clock without a read.
+     - ``make bench-gating-1.2``.

@@ -1,7 +1,7 @@
 # Top level, release 1.2
 
 .PHONY: views-slice-early synth-top floorplan-top place-top early-top check-floorplan-top \
-  cts-top route-top finish-top \
+  cts-top route-top hold-eco-top finish-top \
   test-check-floorplan-top picture-top picture-top-final views-top
 
 TOP = $(BUILD)/hiz_top
@@ -16,7 +16,7 @@ top_script = $(call flow_script,hiz_top,$(1))
 # slow timing view cut from the slice floorplan. SLICE_VIEWS=final reads the
 # routed slice's abstract and its view of each corner instead, which the
 # stages from the clock tree on and the sign-off take unless told otherwise.
-ifneq ($(filter cts-top route-top finish-top views-top signoff-top signoff picture-top-final,$(MAKECMDGOALS)),)
+ifneq ($(filter cts-top route-top hold-eco-top finish-top views-top signoff-top signoff picture-top-final,$(MAKECMDGOALS)),)
 SLICE_VIEWS ?= final
 endif
 SLICE_VIEWS ?= early
@@ -135,8 +135,16 @@ route-top: cts-top
 	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_REPAIR) $(TOP_ROUTE) ODB_FILE=$(TOP)/cts.odb \
 	  $(PNR_RUN) $(call top_script,route.tcl) > $(TOP)/route.log 2>&1)
 
-finish-top: route-top
-	$(call stage,$(TOP)/final.stamp,$(TOP)/route.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,finish.tcl) \
+# Pad the ends that still miss hold on the extracted wires, and route the changed nets again
+HOLD_ECO_MARGIN = 12
+hold-eco-top: route-top
+	$(call stage,$(TOP)/hold_eco.stamp,$(TOP)/route.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,hold_eco.tcl) \
+	  $(PNR_HOOK_HOLD_MISSED) $(PNR_HOOK_EXTRACT) $(SLICE_VIEW_FAST_LIB), \
+	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_ROUTE) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) ODB_FILE=$(TOP)/route.odb \
+	  $(PNR_RUN) $(call top_script,hold_eco.tcl) > $(TOP)/hold_eco.log 2>&1)
+
+finish-top: hold-eco-top
+	$(call stage,$(TOP)/final.stamp,$(TOP)/hold_eco.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,finish.tcl) \
 	  $(SLICE_VIEW_FAST_LIB) $(BUILD)/hiz_slice/final.gds, \
-	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_FINISH) ODB_FILE=$(TOP)/route.odb \
+	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_FINISH) ODB_FILE=$(TOP)/hold_eco.odb \
 	  $(PNR_RUN) $(call top_script,finish.tcl) > $(TOP)/final.log 2>&1)

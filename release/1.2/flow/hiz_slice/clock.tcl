@@ -138,6 +138,57 @@ foreach entry $banks {
     [expr {double($best) / $dbu}]]
   incr k
 }
+
+# Clock each gated bank with the registers that drive it
+# A bank's gate adds its delay behind the leaf's input net, so the bank was clocked after the registers that
+# drive its inputs, and its inputs took about 1,100 hold buffers in all. Each bank buffer is fed instead from
+# the net up the tree that clocks the bank nearest the mean register arrival at the slow corner.
+set_propagated_clock [all_clocks]
+set registers {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[string match SDF* $cell] || [string match *DFF* $cell]} {
+    lappend registers [get_pins [$inst getName]/CLK]
+  }
+}
+proc mean_register_arrival {registers} {
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+for {set k 0} {$k < [llength $banks]} {incr k} {
+  set bank [lindex $banks $k 0]
+  if {[lindex $banks $k 1] eq "NULL"} {
+    continue
+  }
+  set buffer [$block findInst "bank_clock_buffer_$k"]
+  set bank_pin [get_pins [$bank getName]/clk]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set best_net $net
+  set best_error ""
+  for {set level 0} {$level < 4} {incr level} {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set offset [expr {[get_property $bank_pin arrival_max_rise] - [mean_register_arrival $registers]}]
+    puts [format "clock: %s from %s, %d levels up, %.1f ps from the mean" [$bank getName] [$net getName] $level $offset]
+    if {$best_error eq "" || abs($offset) < $best_error} {
+      set best_error [expr {abs($offset)}]
+      set best_net $net
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $input disconnect
+  $input connect $best_net
+  puts "clock: [$bank getName] fed from [$best_net getName]"
+}
 detailed_placement
 global_connect
 
