@@ -567,10 +567,11 @@ power_breakdown_1, ``make power-breakdown``).
      - 0.54
      - 4.15
 
-The macros take 181.7 mW. The kit's models charge every edge of a macro's
-clock pins whether the macro is enabled or not, so a leaf bank takes
-2.99 mW and a level-1 macro, with two clocked ports, 5.86 mW before the
-estimate is added. The links take 22.0 mW of the top, most of it in the
+The macros take 181.7 mW: 114.6 mW by their models, 4.7 mW of their
+leakage and 62.4 mW of estimates. The kit's models charge every edge of a
+macro's clock pins whether the macro is enabled or not, so a leaf bank
+takes 2.99 mW with its leakage and a level-1 macro, with two clocked ports,
+5.86 mW, before the estimate is added. The links take 22.0 mW of the top, most of it in the
 repeaters of the link wires, and the input queue and the merge take 4.5 and
 4.0 mW of each slice. Every flip-flop's clock pin takes about 1.28 uW
 whether it loads or not. Every figure rests on typical-only macro models and
@@ -579,32 +580,72 @@ is an estimate.
 Recoveries
 ~~~~~~~~~~
 
+Each recovery below keeps everything listed at the head of this section.
+The savings are those measured on the 1.2 layouts, each named by its run.
+
+The slice's input queue holds one tile (``release/1.2/patches/10-slice-queue.patch``).
+Its entry loads on every push, also at the edge at which its tile is read,
+which the full-rate row-major stream needs at every fourth edge, and a
+refill beat writes the banks from the beat register without entering the
+queue. The top keeps four credits per link, of which at most three are ever
+out. With the queue cut alone the slice synthesizes to 10,864 cells and
+2,379 registers, against 17,354 and 4,003 in release 1.1 (``make formal``
+proves the queue, run layout_1_2_1).
+
+The macros' clocks are gated by their enables (patch 30): the level-1
+macros' read and write clocks and each leaf bank's clock. The slice's
+cleared flags are clocked in groups of 32 by a gate that opens on reset,
+CLEAR, a read drop or a refill drop in the group, and its merge operands
+and merged tile through one gate per bank on the load enables that release
+1.1 gave them (patch 31). A tile writes back only the banks whose quads it
+changes (patch 32). Every new gate takes ``scan_en`` as its test enable. The
+top's own registers are not gated: their gates clocked them 70 ps behind the
+rest of the tree, which moved the mean arrival that the port budgets count
+from, and the query inputs then missed setup (run layout_1_2_1). Each gated
+bank is fed from the tree net that clocks it nearest the mean register
+arrival, and each gated level-1 macro hangs on a register leaf as before.
+
+Once the top's tree stands, each port clock gate is fed by a chain of
+buffers from a net nearer the root, so that the port registers are clocked
+about 35 ps before the mean arrival at the slow corner and never more than
+40 ps from it (the sign-off's window for registers on port paths is 5% of
+the period, 47 ps, at every corner). The chains are stitched again leaf by
+leaf, each keeping its flops, its scan input and its scan output gate. Hold
+repair pads only the ends below its margin, and a scripted ECO on the
+routed top pads the ends that the extracted wires leave within 12 ps of
+hold (``make hold-eco-top``).
+
 .. list-table::
    :header-rows: 1
 
-   * - Recovery
-     - Cause
-     - Expected saving
-   * - the slice's input queue holds one tile, and the top keeps its four
-       credits (``release/1.2/patches/10-slice-queue.patch``)
-     - the queue never holds more than one entry under the link rules
-     - about 1,600 registers and 6,500 cells a slice at synthesis, about
-       13 mW
-   * - the port clock gates are fed ahead of the tree, so the port
-       registers are clocked about 35 ps before the mean at the slow corner
-     - port registers clocked after the mean under the derates
-     - about 4,500 hold buffers
-   * - the hold repair pads only the ends below its margin
-     - padding of ends that meet the margin
-     - about 2,000 hold buffers
-   * - the level-1 macros' clocks and each leaf bank's clock are gated by
-       their enables
-     - the macro models charge every clock edge
-     - about 15 mW on VDD and 8 mW on VDD_SW
-   * - registers that load seldom (cleared flags, level 2, merge operands)
-       are clocked through gates
-     - their clock pins toggle every cycle
-     - about 8 mW
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - slice cells and registers at synthesis
+     - 17,346 and 4,003
+     - 9,799 and 2,387
+   * - slice cells on the final layout (hold repair)
+     - 19,308 (166)
+     - 11,509 (489)
+   * - slice die
+     - 88.344 x 182.520 um
+     - 79.272 x 182.520 um
+   * - top cells on the final layout (hold repair)
+     - 42,196 (7,695)
+     - about 37,900 (about 3,250)
+   * - top die, bounding box of the L
+     - 393.552 x 435.780 um
+     - 357.264 x 435.780 um
+   * - slice power at the workload
+     - 50.03 mW
+     - 40.04 mW
+
+Of the slice's hold buffers, 159 now serve the bank inputs, 158 the link
+ports and 166 scan stitches. The slice is sized at 52% of its synthesized
+area, because taps, port buffers, placement repair, the clock tree and the
+bank gates add about 3.8% of that area, and its final layout stands at
+53.6%. Its six chains hold about 400 flops each; the interface
+specification gives the figure of release 1.1.
 
 The links' whole-tile buffers and beat registers stay as they are. Every one
 of them fills under the link rules, and the buffer holds a waiting tile for
@@ -612,8 +653,9 @@ one cycle in about a quarter of the workload's cycles (run link_storage_1,
 ``make formal-links-1.2``), so cutting it would cost throughput. Only eight
 counter bits of the four links never set, which is not worth a change.
 
-The slice's outline shrinks with its cells, since the floorplan sizes it for
-54% utilization, and the top's L outline follows the slices, with the same
-channels, notch, pin edges and bump pitch. The port buffers, which the
-sign-off requires at every switching port, and the repeaters of the long
-link wires, which the L outline sets, stay.
+The slice's outline shrinks with its cells, and the top's L outline follows
+the slices, with the same channels, notch, pin edges and bump pitch. The
+port buffers, which the sign-off requires at every switching port, and the
+repeaters of the long link wires, which the L outline sets, stay. The
+top's worst setup end is now the enable of a level-1 macro's read gate, a
+check that the macro gates bring in.

@@ -16,6 +16,23 @@ hiz_slice,setup_slack_ns,0.043841
 hiz_slice,synth_cells,17346
 hiz_slice,timed_endpoints,25637
 hiz_slice,wire_length_um,162264
+hiz_slice-1.2,bench_clear_closed_cycles,9
+hiz_slice-1.2,bench_tiles_per_kcycle,2000
+hiz_slice-1.2,bench_tiles_per_kcycle_2x2,2000
+hiz_slice-1.2,bench_visible_cycles,12
+hiz_slice-1.2,bench_visible_cycles_contended,14
+hiz_slice-1.2,cell_area_um2,1780.09
+hiz_slice-1.2,core_area_um2,13907.9
+hiz_slice-1.2,die_area_um2,14468.7
+hiz_slice-1.2,excepted_endpoints,0
+hiz_slice-1.2,exceptions,5
+hiz_slice-1.2,hold_slack_ns,0.012469
+hiz_slice-1.2,period_ns,0.9433
+hiz_slice-1.2,power_mw,40.0365
+hiz_slice-1.2,setup_slack_ns,0.055906
+hiz_slice-1.2,synth_cells,9799
+hiz_slice-1.2,timed_endpoints,16037
+hiz_slice-1.2,wire_length_um,123319
 hiz_top,bench_clear_closed_cycles,9
 hiz_top,bench_tiles_per_kcycle,2000
 hiz_top,bench_tiles_per_kcycle_2x2,2000

@@ -183,6 +183,14 @@ proc clock_port_gates_early {} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
     }
+
+    # Remove the leaf buffer that the gate leaves with no load
+    if {$keep > 0} {
+      set leaf [net_driver $leaf_net]
+      if {$leaf ne "NULL"} {
+        puts "clock: [remove_idle_buffers [list [$leaf getName]]] buffers left with no load removed"
+      }
+    }
     if {$keep > 0} {
       time_tree
       puts [format "clock: %s from %s, %d levels up, through %d buffers, registers %.1f ps from the mean, %.1f ps before" \
