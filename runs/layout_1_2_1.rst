@@ -73,3 +73,25 @@ The top's worst setup end is now the enable of a level-1 macro's read
 gate (+14.5 ps), a check that the macro gates bring in. The figures above
 are the flow's own timing on extracted wires at the slow and fast corners,
 not the sign-off's.
+
+Sign-off of the last slice (``signoff run signoff/hiz_slice-1.2.toml
+--record``) ended SIGNOFF OPEN, open on DRC alone, with 14 M4.S.2 markers in
+the 24 nm gaps between a leaf bank's signal pins and its own rails, which
+its ``tool:`` row lists (``make check-macro-spacing``: 560 markers with the
+design, 560 from the macros alone, none made by the design). Setup +55.9
+ps, hold +12.5 ps, 40.04 mW, drop 0.26%, utilization 53.6%. The top's
+``--only slack`` run on the layout before the last passed all 63 items. The
+own checks on that layout found one leaf buffer of the top's tree left with
+no load by a moved port gate, which the clock script now removes, and a
+flat setup miss in ``func_off`` at the slow corner (below).
+
+The flat timing of both levels misses setup by 184.8 ps in ``func_off`` at
+the slow corner, on the slice's first reduction stage (merged tile to
+``u_reduce.partial_bounds``). The same path meets setup in ``func_on`` by
+41.1 ps with the same clock arrivals at both ends, and the slice's own
+sign-off times it in ``func_off`` with no miss. In the flat ``func_off`` run
+the path's gates switch on the falling edge and take 74 to 94 ps each
+where they take 41 to 62 ps in ``func_on``. The cause was not found. In
+``func_off`` the slices are held in reset with their clamps closed, and the
+merged tile loads only on a merge, which reset prevents, so the path
+carries nothing in that mode, but the check stays failed and listed.
