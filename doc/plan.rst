@@ -484,6 +484,11 @@ UPF, the clamps and the power sequence, the drain bound and the drain cycles
 of release 1.1, the throughput and the latency. Release 1.1 stays buildable
 beside it (``make signoff-1.1``).
 
+The RTL of release 1.2 is frozen at commit 20ebfa0: the RTL of release 1.1
+with the patches ``10-slice-queue``, ``30-macro-clock-gates``,
+``31-slice-register-clock-gates`` and ``32-bank-enables`` of
+``release/1.2/patches``.
+
 Cells added by the layout flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
