@@ -72,3 +72,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow, and the RTL carries only the scan ports"
+
+# Goals of release 1.2
+# The plan's release 1.2 section sets them from the recovered slice: 9,799 cells and 2,387 registers at
+# synthesis, 14,469 um2 of die and 40.04 mW at the workload, within the requirements' limits.
+[[goal]]
+figure = "synth_cells"
+max = 10000
+
+[[goal]]
+figure = "registers"
+max = 2400
+
+[[goal]]
+figure = "die_area_um2"
+max = 14500
+
+[[goal]]
+figure = "power_mw"
+max = 41

@@ -107,3 +107,19 @@ reason = "bits 541:538 of a footprint packet are reserved and ignored by the spe
 [[rebuilt]]
 committed = "signoff/hiz_top-1.2.power.toml"
 built = "build/1.2/hiz_top/power_sources.toml"
+
+# Goals of release 1.2
+# The plan's release 1.2 section sets them: the L outline of the smaller slices (357.264 x 435.780 um box), about
+# 11,200 cells added by the layout flow, and the block's workload power with the queue cut and the gates.
+[[goal]]
+figure = "die_area_um2"
+max = 155700
+
+[[goal]]
+figure = "inserted_cells"
+value = "placed_cells - synth_cells"
+max = 11600
+
+[[goal]]
+figure = "power_mw"
+max = 215
