@@ -11,15 +11,16 @@ BUILD_DIR ?= build
 INSERTED_CELLS = $(BUILD_DIR)/inserted_cells
 INSERTED_CELLS_LEFS = $(SC_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(BUILD_DIR)/hiz_slice/views/hiz_slice.lef
+INSERTED_CELLS_GOALS ?=
 inserted_cells_run = python3 scripts/inserted_cells.py --lef $(INSERTED_CELLS_LEFS)
 
 # Count and trace every cell that the flow added after synthesis
 inserted-cells:
 	@mkdir -p $(INSERTED_CELLS)
 	$(inserted_cells_run) --level hiz_slice --stages floorplan place cts route final \
-	  --build $(BUILD_DIR) --out $(INSERTED_CELLS)
+	  --build $(BUILD_DIR) --out $(INSERTED_CELLS) $(INSERTED_CELLS_GOALS)
 	$(inserted_cells_run) --level hiz_top --stages floorplan place cts global_route route final \
-	  --build $(BUILD_DIR) --out $(INSERTED_CELLS)
+	  --build $(BUILD_DIR) --out $(INSERTED_CELLS) $(INSERTED_CELLS_GOALS)
 	@if [ -d $(BUILD_DIR)/hiz_top_eco ]; then $(inserted_cells_run) --level hiz_top_eco --base hiz_top \
 	  --stages floorplan place cts global_route route +route +final --build $(BUILD_DIR) --out $(INSERTED_CELLS); \
 	else echo "inserted-cells: no ECO top in $(BUILD_DIR)"; fi

@@ -31,6 +31,7 @@ TIE = ("tie cell", r"TIE(HI|LO)x\d+_.+")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 FAULTS = []
+CLASS_LABELS = {label for label, _ in CLASSES} | {TIE[0], "placement repair, buffer"}
 
 
 def fault(text):
@@ -375,6 +376,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--final-def")
+    parser.add_argument("--goals", help="table of level, class and the most cells that the class may take")
     args = parser.parse_args()
     level_dir = os.path.join(args.build, args.level)
     base_dir = os.path.join(args.build, args.base or args.level)
@@ -470,6 +472,26 @@ def main():
           f"{added} inserted, {taken} removed, {physical['tap']} taps and {physical['fill and decap']} fill and decap apart")
     if synth_cells + added - taken != final_cells:
         fault(f"{args.level}: {synth_cells} + {added} - {taken} is not {final_cells}")
+
+    # Hold each class to its goal
+    if args.goals:
+        with open(args.goals) as table:
+            for number, line in enumerate(table, 1):
+                if not line.strip() or line.startswith("#"):
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3 or not fields[2].isdigit():
+                    fault(f"{args.goals}: unparsed line {number}: {line.strip()}")
+                    continue
+                level, label, most = fields[0], fields[1], int(fields[2])
+                if level != args.level:
+                    continue
+                if label not in CLASS_LABELS:
+                    fault(f"{args.goals}: line {number} names no class: {label}")
+                elif inserted[label] > most:
+                    fault(f"{args.level}: {inserted[label]} cells of {label}, over its goal of {most}")
+                else:
+                    print(f"inserted-cells: {args.level}: {inserted[label]} cells of {label}, goal {most}")
     if FAULTS:
         print(f"inserted-cells: FAIL, {len(FAULTS)} faults")
         sys.exit(1)
