@@ -38,9 +38,9 @@ bench-gating-1.2: source-1.2
 	  bank=$$(sed -n 's/^gating_monitor: .*bank data uses \([0-9]*\),.*/\1/p' $$log | paste -sd+ | bc); \
 	  level1=$$(sed -n 's/^gating_monitor: .*query uses \([0-9]*\), refill uses \([0-9]*\),.*/\1+\2/p' $$log); \
 	  skipped=$$(sed -n 's/^gating_monitor: .*skipped words \([0-9]*\),.*/\1/p' $$log | paste -sd+ | bc); \
-	  if [ $$code -eq 0 ] && grep '^BENCH' $$log | tail -n 1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log && [ $$reports -eq 37 ]; then \
+	  if [ $$code -eq 0 ] && grep '^BENCH' $$log | tail -n 1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log && [ $$reports -eq 41 ]; then \
 	    echo "bench-gating: $$name done, bank uses $$bank, level-1 uses $$(echo $$level1 | bc), skipped words $$skipped"; \
-	  else status=1; echo "bench-gating: $$name FAIL, exit $$code, $$reports of 37 clean reports: $$(grep -m1 -E 'BENCH FAIL|gating_monitor: .*(after|holds)|ERROR|Error' $$log)"; fi; \
+	  else status=1; echo "bench-gating: $$name FAIL, exit $$code, $$reports of 41 clean reports: $$(grep -m1 -E 'BENCH FAIL|gating_monitor: .*(after|holds|enabled)|ERROR|Error' $$log)"; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "bench-gating: PASS, $$runs runs"; else echo "bench-gating: FAIL"; fi; exit $$status
 

@@ -48,3 +48,12 @@ bind hiz_top hiz_level1_use_monitor u_level1_use_monitor (
   .read_half      (u_query.read_half),
   .read_cleared   (read_cleared)
 );
+
+bind hiz_slice hiz_bank_idle_monitor u_bank_idle_monitor (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .write_valid (write_valid),
+  .refill      (refill),
+  .bank_read   (bank_read),
+  .bank_enable (bank_enable)
+);

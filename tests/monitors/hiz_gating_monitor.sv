@@ -68,7 +68,9 @@ module hiz_bank_use_monitor (
   end
 
   final begin
-    $display("gating_monitor: %m: bank data uses %0d, errors %0d", uses, errors);
+    if (!$test$plusargs("monitor_quiet")) begin
+      $display("gating_monitor: %m: bank data uses %0d, errors %0d", uses, errors);
+    end
   end
 
 endmodule
@@ -135,7 +137,9 @@ module hiz_level1_use_monitor (
   end
 
   final begin
-    $display("gating_monitor: %m: level-1 query uses %0d, refill uses %0d, errors %0d", query_uses, refill_uses, errors);
+    if (!$test$plusargs("monitor_quiet")) begin
+      $display("gating_monitor: %m: level-1 query uses %0d, refill uses %0d, errors %0d", query_uses, refill_uses, errors);
+    end
   end
 
 endmodule
@@ -187,7 +191,47 @@ module hiz_bank_word_monitor (
   end
 
   final begin
-    $display("gating_monitor: %m: written words %0d, skipped words %0d, errors %0d", written, skipped, errors);
+    if (!$test$plusargs("monitor_quiet")) begin
+      $display("gating_monitor: %m: written words %0d, skipped words %0d, errors %0d", written, skipped, errors);
+    end
+  end
+
+endmodule
+
+// Check that a bank is enabled only to read, write or refill
+// A bank enabled in any other cycle costs a clock edge of the macro for nothing, which its gate exists to save.
+module hiz_bank_idle_monitor (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       write_valid,
+  input logic       refill,
+  input logic       bank_read,
+  input logic [7:0] bank_enable
+);
+
+  longint unsigned idle;
+  longint unsigned errors;
+
+  initial begin
+    idle = 0;
+    errors = 0;
+  end
+
+  // Check each cycle without an access
+  always @(posedge clk) begin
+    if ((rst_n === 1'b1) && (write_valid !== 1'b1) && (refill !== 1'b1) && (bank_read !== 1'b1)) begin
+      idle++;
+      if (bank_enable !== 8'd0) begin
+        errors++;
+        $error("gating_monitor: %m: banks %b enabled in a cycle without an access at %0t", bank_enable, $realtime);
+      end
+    end
+  end
+
+  final begin
+    if (!$test$plusargs("monitor_quiet")) begin
+      $display("gating_monitor: %m: cycles without an access %0d, errors %0d", idle, errors);
+    end
   end
 
 endmodule
