@@ -354,7 +354,8 @@ after the early port clock, scan and the clock gates.
        the counts show no growth there.
      - Run top_hold_1: hold buffers on register to register paths 98 in
        release 1.1's scripts and 54 to 129 with the early port clock; the
-       sign-off's hold check of every mode and corner.
+       sign-off's hold check of every mode and corner (run
+       signoff_release_7).
    * - R12-3
      - The lead of 35 ps has no stated check against the sign-off's window
        for registers on port paths, no fast-corner figure and no way to
@@ -365,7 +366,7 @@ after the early port clock, scan and the clock gates.
        timer, never more than 40 ps from the mean at the slow corner (the
        window is 5% of the period, 47 ps, at every corner).
      - The clock stage's log gives each gate's offset (run top_hold_1);
-       the sign-off's clocks check on the 1.2 top.
+       the sign-off's clocks check on the 1.2 top (run signoff_release_7).
    * - R12-4
      - A gated register group must load on every cause. Without the refill
        in the cleared flags' enable, every flag stays set after power-up
@@ -376,7 +377,9 @@ after the early port clock, scan and the clock gates.
        refill drop of its 32 flags, and the CLEAR pair's gate opens on
        reset and CLEAR. The top's level 2 is not gated in release 1.2.
      - ``power`` (power-down and refill against the model), the reset
-       seeds, ``make reset-x`` on the 1.2 RTL.
+       seeds, ``make reset-x`` on the 1.2 RTL, and ``make formal`` task
+       gates:flags, which proves the gated flags load as those of release
+       1.1 and fails with the refill, read or CLEAR term dropped.
    * - R12-5
      - If the forwarding state sits in a gated group and loads only on a
        read, a tile after a CLEAR at the address of the tile before it
@@ -385,7 +388,9 @@ after the early port clock, scan and the clock gates.
      - The merge operands and the forwarding selects load on ``read`` and
        the merged tile on ``merge_valid``, the load enables that release
        1.1 gave them, so they load in the same cycles.
-     - ``clear``, ``sameaddr``, the 160 seeds.
+     - ``clear``, ``sameaddr``, the 160 seeds, and ``make formal`` task
+       gates:merge, which proves the gated merge registers load as those
+       of release 1.1.
    * - R12-6
      - The SLVT share is a ratio of cells, so removing cells raises it:
        above 20.7% (slice) or 23.7% (top) in release 1.1 it would break 28%.
@@ -428,8 +433,8 @@ after the early port clock, scan and the clock gates.
      - Every leaf bank is busy in every cycle at full rate, so an 8 mW
        saving from its gate is not derived.
      - minor
-     - The plan gives the measured gains of each gating patch.
-     - The sign-off's power check on the 1.2 layouts.
+     - The plan gives the power measured on the 1.2 layouts.
+     - The sign-off's power check (run signoff_release_7).
    * - R12-12
      - A gated macro holds its output after an idle edge where the model
        drives an unknown value, so a mis-timed use of macro data shows a
@@ -437,4 +442,5 @@ after the early port clock, scan and the clock gates.
      - minor
      - A monitor checks that nothing uses a gated macro's output after an
        edge of its clock without a read.
-     - ``make bench-gating-1.2``.
+     - ``make bench-gating-1.2``, and its fault case
+       ``make test-bench-gating-1.2``.

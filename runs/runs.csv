@@ -61,3 +61,7 @@ top_hold_1_base,26384b5,release 1.2 top final with the release 1.1 scripts (7581
 top_hold_1_early,26384b5,release 1.2 top final with port gates 35 ps early and hold padding below the margin at global route (3755 hold buffers),42.6,0.0,12.4,,,,38320
 top_hold_1_both,26384b5,release 1.2 top final with port gates 35 ps early and hold padding below the margin at both repairs (3555 hold buffers),48.6,0.0,15.7,,,,37712
 top_hold_1_lead40,26384b5,release 1.2 top final as top_hold_1_both with a 40 ps lead (3571 hold buffers),46.2,0.0,16.1,,,,38558
+layout_1_2_1_gates_all,9eea46b,release 1.2 top final with every clock gate (the top's register gates moved the mean arrival; query input setup miss),-10.7,-10.7,9.5,,,,37731
+layout_1_2_1_top_gates_out,9eea46b,release 1.2 top final with the macro gates and without the top's register gates,21.4,0.0,4.0,,,,37746
+layout_1_2_1_banks_at_mean,f533bbd,release 1.2 slice and top final with each gated bank fed at the mean register arrival and the hold ECO at 12 ps (slice hold buffers 489),14.5,0.0,13.2,,,,37936
+signoff_1_2_slice_1,f533bbd,sign-off of the 1.2 slice (OPEN on the DRC tool row alone),55.9,0.0,12.5,0,14,,11509

@@ -56,7 +56,7 @@ PARTITION_PINS = {"pkt_valid": "links", "pkt_data": "links", "clk": "slice clock
 
 # Cells that the flow made, named by no RTL instance; each belongs to the units of the cells it drives
 MADE = re.compile(r"_\d+_|(hold|rebuffer|load_slew|input|output|remap|max_length|split|wire)\d+|clkbuf_\w+"
-                  r"|\w+_clock_buffer_\d+|scan_(out_\d+__|en_|clk_)buffer\d+|eco_\w+")
+                  r"|\w+_clock_buffer_\d+(_\d+)?|clone_\d+_\w+|clkgate_enable\d+|scan_(out_\d+__|en_|clk_)buffer\d+|eco_\w+")
 FILL = re.compile(r"FILLER_\w+|TAP_\w+|PHY_EDGE_\w+")
 FILL_UNIT = "fill, decap and taps"
 

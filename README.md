@@ -192,7 +192,7 @@ except those that `release/1.2/flow/` replaces. The `Makefile` is the build
 of release 1.1, kept as it was released, in `build/`. Every target X of it
 runs as `make X-1.1`, and `make signoff-1.1` rebuilds and signs off release
 1.1 as run `signoff_release_6` did. `release/1.1/sources.sha256` lists the
-checksums of the 163 sources that this build reads, taken from commit
+checksums of the 162 sources that this build reads, taken from commit
 a8d26a2 (the testbench is now the locked one), and
 `release/1.1/record.sha256` those of its recorded figures.
 
