@@ -635,15 +635,56 @@ hold (``make hold-eco-top``).
    * - slice die
      - 88.344 x 182.520 um
      - 79.272 x 182.520 um
+   * - top cells at synthesis and registers
+     - 26,772 and 6,956
+     - 26,751 and 6,956
    * - top cells on the final layout (hold repair)
      - 42,196 (7,695)
-     - about 37,900 (about 3,250)
+     - 38,093 (3,353)
    * - top die, bounding box of the L
      - 393.552 x 435.780 um
      - 357.264 x 435.780 um
    * - slice power at the workload
      - 50.03 mW
      - 40.04 mW
+   * - block power at the workload, VDD and VDD_SW
+     - 264.2 mW (64.1 and 200.1)
+     - 205.8 mW (45.7 and 160.2)
+
+The figures of release 1.2 are those of run signoff_release_7, and those of
+release 1.1 of run signoff_release_6. The macros take 140.2 mW of the
+205.8 mW: 77.8 mW by their models, 4.7 mW of leakage and 62.4 mW of
+estimates, against 181.7 mW in release 1.1. The rest of the saving comes
+from the one-entry queue (the queue takes 1.6 mW of a slice, against 4.5)
+and from the gated merge and flag registers.
+
+The planned size of release 1.2 follows from these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned, at synthesis
+     - Placed on the final layout
+     - First estimate
+   * - ``hiz_slice``
+     - about 9,800 cells (9,799, 2,387 of them registers) and 8 banks
+     - 11,509 cells, 1,710 taps and 8 banks
+     - about 23,000 cells and 8 banks
+   * - ``hiz_top``
+     - about 26,800 cells (26,751, 6,956 of them registers), 4 macros and
+       the 4 slices
+     - 38,093 cells, 6,206 taps and 4 macros
+     - about 15,000 cells and 4 macros
+   * - whole block
+     - about 66,000 cells (65,947) and 36 macros
+     - 84,129 cells, 13,046 taps and 36 macros
+     - about 107,000 placed instances
+
+The slice is well below the first estimate, and the top is 78% above it,
+because the links, the port registers, level 2 and the level-1 cleared
+flags hold whole tiles and bounds in flops. The block places 97,175 cells
+and taps against the estimate's 107,000 instances.
 
 Of the slice's hold buffers, 159 now serve the bank inputs, 158 the link
 ports and 166 scan stitches. The slice is sized at 52% of its synthesized

@@ -8,172 +8,140 @@ at the slow corner (SS, 0.63 V, 100 C) as a top level `hiz_top` with four
 hardened slice partitions `hiz_slice` on a switched supply, 32 leaf banks
 (`fakeram_256x64`) and four level-1 macros (`fakeregfile_128x64`).
 
-<img src="doc/images/hiz_top_final.png" alt="Final top level, upper grid" width="320">
+<img src="doc/images/hiz_top_1.2_final.png" alt="Final top level of release 1.2, upper grid" width="320">
 
-The final top level (`make picture-top-final`): the L outline with its
-notch, the four slices, the M9 straps (green) and the M8 bridges between the
-slices (purple). The placed top with its level-1 macros near the south pins
-is in `doc/images/hiz_top_placed.png` (`make picture-top`), and the seven
-gates of the release 1.1 change with the nets routed again around them in
-`doc/images/hiz_top_eco.png` (`make picture-eco`).
+The final top level of release 1.2 (`make picture-top-final`): the L outline
+with its notch, the four narrower slices, the M9 straps and the M8 bridges
+between the slices. The pictures of release 1.1 stay in `doc/images/`
+(`hiz_top_final.png`, `hiz_top_placed.png`, `hiz_top_eco.png`).
 
-**Release 1.1 is commit a8d26a2. It is not signed off.** It is release 1.0
-with one engineering change to the top: the power-down drain ends in the
-cycle that writes the last update, without waiting for the slices to
-return link credits or for the cycle after the write, so it meets the
-interface specification's 14 cycles in every case (at most r+14, `pwr_ack`
-by r+18). The change is an RTL patch in `eco/` and a script on the routed
-top of release 1.0 that adds seven gates beside the drain logic, moves no
-cell and routes 26 nets again (document Release 1.1 drain change, run
-`eco_drain_2`). It replaces the first build of 1.1 at commit 1f22f78 (run
-`signoff_release_5`), which removed the credit wait alone and still drained
-in 15 cycles in one case. One `make signoff` from a clean checkout of
-a8d26a2 with an empty build folder (run `signoff_release_6`) rebuilt both
-levels of release 1.0 from their frozen RTL and scripts, applied the
-change, ran the sign-off command on the slice, on the top of release 1.0
-and on the changed top, ran every own check, the netlist simulations, the
-seed sweep and the longest drains on the changed top, and built the
-hand-off from it. The slice ends SIGNOFF PASS. The top of release 1.0 and
-the changed top end SIGNOFF OPEN: every check passes except DRC, which
-stands open on a `tool:` row (the sign-off flags the 24 nm gap between a
-kit macro's own signal pin and its own rail; `make check-macro-spacing`
-stands in and finds no marker that the design adds). The change's own
-checks pass: equivalence to the patched RTL, the frozen layout and its
-goals. Only SIGNOFF PASS at every level signs the design off, so the block
-is handed off as release 1.1 from this run with the open items listed
-below. Later commits add run records and documents, and change no design
-file, flow script or test of the sign-off.
+**Release 1.2 is commit 21d5ac4. It is not signed off.** It is a new layout
+of both levels from the RTL of release 1.1 with area and power recoveries,
+each traced to its cause (document Sebastopol-HZ design plan, section
+Release 1.2):
+- the slice's input queue holds the one tile that can fill, proved under the
+  link rules, while the top keeps four credits per link;
+- the macros' clocks are gated by their enables, the slice's cleared flags
+  and merge registers are clocked through gates on their load enables, and
+  a tile writes back only the banks whose quads it covers;
+- the port registers are clocked about 35 ps ahead of the mean arrival that
+  the port budgets count from, the chains are stitched leaf by leaf once the
+  tree stands, hold is padded only where it misses, and a scripted ECO on the
+  routed top pads the last ends within 12 ps of hold;
+- the slice is sized for 54% utilization on its final layout, and the top's
+  L outline follows the narrower slices.
 
-Release 1.0 is commit 82c853c (run `signoff_release_4`). The RTL of both
-releases (`rtl/`, `macros/`) is frozen at commit b9fcdfa; release 1.1
-changes a patched copy of it.
+One `make signoff` from a clean checkout of 21d5ac4 with an empty build
+folder (run `signoff_release_7`) built both levels to GDS, built and read
+back the hand-off, ran the sign-off command on each level and every own
+check, netlist simulation and bench of the release. The slice ends SIGNOFF
+OPEN, open on DRC alone, on its `tool:` row (the sign-off flags the 24 nm
+gaps between a leaf bank's own pins and rails, which its default windows now
+meet; `make check-macro-spacing` finds no marker that the design adds). The
+top ends SIGNOFF OPEN on three rows: DRC (`tool:`, the same gaps at the
+level-1 macros), levels (the slice's OPEN verdict) and mutants, 25 of 30
+caught against 26, which is not a tool row. Of the run's 24 steps, two
+failed: the own checks, on the flat timing in `func_off` at the slow corner
+(below), and the power breakdown, which stopped on a cell name of the 1.2
+clock script; commit 0396b56 mends the script, and it then passed on the
+run's outputs (205.8 mW). Only SIGNOFF PASS at every level signs the design
+off, so release 1.2 is handed off from this run with these items open.
+
+Release 1.1 is commit a8d26a2 (run `signoff_release_6`), and `make
+signoff-1.1` rebuilds it: its sources are held to their checksums in CI.
+Release 1.0 is commit 82c853c (run `signoff_release_4`).
 
 ## Targets and results
 
 Each figure names the run behind it; `runs/runs.csv` is the run table and
-`runs/*.rst` holds a record of each run. Every figure below comes from run
-`signoff_release_6` on commit a8d26a2, for the changed top of release 1.1,
-unless it names another. Every timing, power and drop figure rests on the
-typical-only models of the two memory macros (with a 10% derate) and on the
-specification's estimates of their power, so it is an estimate. The figures
-of the top of release 1.0 in the same run equal those of release 1.0 (run
-`signoff_release_4`), apart from one control mutant counted as a survivor
-(run `signoff_release_6`).
+`runs/*.rst` holds a record of each run. The figures of release 1.2 come
+from run `signoff_release_7` on commit 21d5ac4, and those of release 1.1
+from run `signoff_release_6` on commit a8d26a2 (its changed top). Every
+timing, power and drop figure rests on the typical-only models of the two
+memory macros (with a 10% derate) and on the specification's estimates of
+their power, so it is an estimate.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Throughput, row-major stream | 2,000 tiles per 1,000 cycles | 2,000 |
-| Throughput, 2x2 order | 2,000 tiles per 1,000 cycles | 2,000 |
-| Accept-to-visible latency, no contention | 12 cycles | 12 |
-| Latency under contention | 24 cycles (the specification's window) | 14 |
-| Mutants caught, top / slice | 85% of 30 and 70% of 20 | 86.7% and 100% / 93% and 85%; every survivor proved equivalent at the ports (`make formal`, or by the sign-off itself for control mutant 106 of the 1.0 top) |
-| Coverage of lines and branches | 90% | 100% at both levels |
-| Slice setup / hold slack, sign-off | 0 or more | +43.8 ps / +7.1 ps |
-| Top setup / hold slack, sign-off, every mode | 0 or more | +76.3 ps / +12.1 ps |
-| Flat setup / hold slack across the levels | 0 or more | +24.2 ps (slow corner) / +12.0 ps (fast corner), every mode |
-| Clock slew at registers, typical | 60 ps | slice 39.3 ps, top 37.7 ps |
-| Clock-path slew, every pin, every corner | 80 ps on `core_clk`, 200 ps on `scan_clk` | slice 70.2 ps, top 73.6 ps (`core_clk`) and 114.9 ps (`scan_clk`), slow |
-| Router markers | 0 | slice 0, top 0 |
-| Static drop, slice, VDD_SW / VSS | 0.8% | 0.29% / 0.27% |
-| Static drop, top, VDD / VDD_SW / VSS | 1.6% (1.44% sought) | 1.33% / 1.33% / 1.26% |
-| DRC, kit deck | no marker | slice none in the default draw, 30 with `--seed 1`; top 640 M4.S.2 markers, each at a macro's own pin and rail (tool items, run `drc_draws_1`) |
-| Design-made M4.S.2 markers at the macros | none | none at either level (`make check-macro-spacing`) |
-| Power at the workload | none | slice 50.0 mW, top 264.2 mW with the four slices |
-| SLVT share | at most 28% of cells | slice 1.83%, top 3.47% |
-| Slice utilization | 54% | 55.4% |
-| Channels between slices | at most 12 um | 10.008 um and 10.056 um |
-| Slice size at synthesis | 17,346 cells (plan, corrected) | 17,346 cells, 4,003 registers and 8 banks (`unit_sizes_1`) |
-| Top size at synthesis | 26,772 cells (plan, corrected) | 26,772 cells, 6,956 registers, 4 macros and 4 slices (`unit_sizes_1`) |
-| Scan chains | about 1,000 flops at most | 34 chains of 667 to 696 flops, all shift |
-| Power-down with VDD_SW unknown | no top output or always-on flop unknown | none unknown, refilled leaf matches the model |
-| Power-down drain | at most 14 cycles after `pwr_req` | 10 in the normal sequence, at most 12 with a CLEAR (17 in release 1.0), 14 when three tiles wait for one slice's link ahead of the last (15 in release 1.0) |
-| ECO of release 1.1 | seven cells added, none moved, 26 nets routed again (the change's goals) | 7, 0, 26; setup +76.3 ps as in release 1.0, hold +12.1 ps (+10.6 ps in release 1.0) |
+| Target | Specification | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Throughput, row-major stream and 2x2 order | 2,000 tiles per 1,000 cycles | 2,000 and 2,000 | 2,000 and 2,000 |
+| Accept-to-visible latency, no contention / contention | 12 / 24 cycles | 12 / 14 | 12 / 14 |
+| Power-down drain | at most 14 cycles after `pwr_req` | 14 | 14 |
+| Mutants caught, top / slice | 85% of 30 and 70% of 20 | 86.7%, 100% / 93%, 85% | 83.3%, 100% / 93.3%, 95% (top open) |
+| Coverage of lines and branches | 90% | 100% | 100% |
+| Slice setup / hold slack | 0 or more | +43.8 / +7.1 ps | +55.9 / +12.5 ps |
+| Top setup / hold slack, every mode | 0 or more | +76.3 / +12.1 ps | +12.3 / +10.2 ps |
+| Port registers from the mean arrival | 47 ps (5% of the period) | 12 ps | 38.8 ps |
+| Static drop, top, VDD / VDD_SW / VSS | 1.6% | 1.33 / 1.33 / 1.26% | 0.93 / 1.31 / 0.88% |
+| Static drop, slice | 0.8% | 0.29% | 0.26% |
+| Router markers | 0 | 0 / 0 | 0 / 0 |
+| Power at the workload, block (VDD / VDD_SW) | none | 264.2 mW (64.1 / 200.1) | 205.8 mW (45.7 / 160.2) |
+| Slice cells / registers at synthesis | 14,100 / 2,400 (goals of 1.2) | 17,346 / 4,003 | 9,799 / 2,387 |
+| Slice cells on the final layout (hold buffers) | | 19,308 (166) | 11,509 (489) |
+| Top cells at synthesis / on the final layout | | 26,772 / 42,196 | 26,751 / 38,093 |
+| Top cells added by the layout flow: hold, placement repeaters, setup, port, electrical | | 7,695, 4,363, 522, 1,173, 1,579 | 3,353, 4,195, 1,668, 1,174, 1,002 |
+| Block cells and taps (without fill and decap) | about 107,000 placed instances | 132,561 | 97,175 |
+| Die, slice / top bounding box | slice at 54% utilization | 16,125 / 171,502 um2 | 14,469 / 155,689 um2 |
+| Slice utilization | 54% | 55.4% | 53.6% |
+| Channels between slices | at most 12 um | 10.008 / 10.056 um | 10.008 / 10.056 um |
+| Scan chains | about 1,000 flops at most | 34 chains, 667 to 696 flops | 34 chains, top 695 and 696, slices 397 and 398 |
 
 ## What is closed and what is open
 
-Figures and verdicts here are those of run `signoff_release_6` (commit
-a8d26a2), the release run of 1.1, unless they name another run.
-
-Closed:
-- the specification (`doc/interface.rst`), the plan, the integration notes,
-  the power-intent note and the design review, with the reviews of the
-  release 1.1 change (rows E1 to E6 and F1 to F6);
-- the Murphi models of the slice pipeline and of the power messages (`make
-  model`), the latter with the drain rule of release 1.1 (the drain may end
-  with the last update in the top's update register), a check that the
-  slice reset restores the link credits, and a fault copy that ends the
-  drain with an update still in a slice;
-- the RTL of both levels (frozen), the release 1.1 patch in `eco/`, the
-  testbench with its reference model, the runs of each sign-off list
-  passing on the RTL and on the netlists, mutants and coverage;
-- the release 1.1 change as a script on the routed top of release 1.0
-  (`make eco-top`), with its own sign-off configuration
-  (`signoff/hiz_top_eco.toml`): equivalence to the patched RTL, the
-  [frozen] table against the 1.0 layout and its goals of seven cells
-  added, none moved and 26 nets routed again;
-- the power-down drain: at most 14 cycles in every case, 14 for the
-  one-slice stream and four tiles into an idle slice at the ports' rate
-  (15 in release 1.0 and in the first build of 1.1), at most 12 with a
-  CLEAR (17 in release 1.0). The `drain` test of the sign-off's run list
-  places d exactly by bin queries in each case, `make bench-drain-stream`
-  and the 160 seeds of `make bench-seeds-eco` pass, and the netlist
-  power-down simulation measures the same;
-- constraints for `func_on`, `func_off` and `scan_shift` at both levels,
-  closed at the slow and fast corners at both levels and flat;
-- both levels to GDS, the slice's views for the top and the changed top's
-  views for the chip, the hand-off with its manifest and read-back (`make
-  handoff`, `make check-handoff`);
-- static drop within its share on every rail of both levels;
-- the UPF (`upf/hiz_top.upf`) and its check against the final netlist and
-  DEF (`make check-upf`): every slice output has its clamp, with no buffer
-  ahead of it, on VDD;
-- the four-state power-down simulation of the final netlists: no top output
-  or always-on register unknown while VDD_SW is off, and the refilled leaf
-  equal to the reference model;
-- the project's own checks on the changed top, each seen to fail on its
-  fault case: scan shift through all 34 chains, four-state reset, flat
-  timing, SLVT share, utilization, channels, clock-path slew, clock
-  insertion and skew, macro pin spacing and the size of each unit. The
-  timing summary of `make signoff` covers the slice and the 1.0 top; on the
-  changed top it was run after the release run (`make
-  timing-summary-hiz_top_eco`, passed);
-- proofs, under the specification's rules alone, that each of the eight
-  mutants that survived release 1.0 and the one new survivor of the change
-  behaves as the RTL at every port, and of the three facts behind them: the
-  slice reset's 8 edges with the clamps closed, an input queue that never
-  holds more than one entry, and a free link credit for every tile (`make
-  formal`, each proof failing with one rule dropped in `make test-formal`,
-  run `mutant_survivors_2`). The changed top of the release run drew the
-  same survivors. In the run's 1.0 top, control mutant 106 (a CLEAR leaving
-  a queue entry's cleared flag low) counts as a survivor because the
-  sign-off's own proof stopped undecided; the changed top's run proved the
-  same mutant of the same slice RTL equivalent.
+Closed in release 1.2 (run `signoff_release_7` unless another is named):
+- the causes of the cells that the layout flow inserts and of the workload
+  power of release 1.1, counted exactly to the final layouts (`make
+  inserted-cells`, run `inserted_cells_1`; `make power-breakdown`, run
+  `power_breakdown_1`), and the recovery plan with its review (document
+  Sebastopol-HZ design plan, section Release 1.2; design review rows R12-1
+  to R12-12);
+- the slice's one-entry input queue, proved never to overflow with every
+  credited tile finding its entry, and failing with one rule dropped and on
+  a queue of no entry (`make formal`, `make test-formal`); the links'
+  storage measured and kept, since every part of it fills (run
+  `link_storage_1`, `make formal-links-1.2`);
+- the clock gates, with the monitors of `make bench-gating-1.2` (169 runs)
+  and the miter proofs that the gated flags and merge registers load as
+  those of release 1.1 (`make formal`);
+- the top's hold buffers at their causes: 3,353 against 7,695, of which
+  2,596 on the port bits (5,015 with the release 1.1 scripts) and 102 on
+  scan stitches (391), with each large class held to its goal by `make
+  inserted-cells`;
+- both levels to GDS, the sign-off's goals of 1.2 (cells, registers, die,
+  inserted cells, power), slack at every mode and corner, drop, clocks,
+  electrical, equivalence, LVS and power at both levels;
+- the hand-off with its manifest, which names commit 21d5ac4, and its
+  read-back (`make check-handoff`, 7 damaged copies);
+- the four-state reset check, the scan shift through all 34 chains, the
+  four-state power-down of the final netlists with the drain measured, the
+  160-seed sweep, the longest drains (d = r+14), the UPF check and the
+  project's own layout checks with their fault cases, on release 1.2;
+- release 1.1 stays buildable (`make signoff-1.1`), its sources and
+  recorded figures held to their checksums in CI.
 
 Open:
-- DRC of every level, `tool:` rows in `tb/pending`. The sign-off draws
-  each kit macro's LEF pins and rails into the layout and flags M4.S.2 in the
-  24 nm gap between a signal pin and that macro's own rail. No shape of the
-  design takes part. The tops show such markers in every draw; the slice's
-  default window draw meets none of these gaps, so its pass depends on the
-  draw (runs `drc_draws_1` and `drc_retry_1`, sign-off 1.6d). Stand-in: the
-  project's own check `make check-macro-spacing` runs the kit's deck around
-  every macro with and without the design's shapes and finds no marker that
-  the design adds, at either level. The release run of the second build
-  of 1.1 tried the rows again with sign-off 1.6d and found the same 640
-  markers at each top.
-- Weaknesses that stay listed: the power-message model has no level 2, so
-  the holding-register term of the drain is checked by the testbench and
-  the netlist simulation alone; the review's state with a tile waiting in
-  the link buffer while a second beat is sent was not reached from the
-  ports, so a five-tile burst stands in for it; the review's r+13 for a
-  CLEAR beside a stream was not reproduced (r+12 at worst); `make signoff`
-  does not run the timing summary on the changed top.
-- No tool on this machine reads the UPF for sign-off. `make check-upf` holds
-  its names and clamp structure to the layout, and the power-down simulation
-  checks what it intends.
-- Every timing, power and drop figure rests on the typical-only models of
-  the two memory macros and on the specification's estimates of their
-  power, so it is an estimate.
+- DRC of both levels of 1.2 (and of 1.1), `tool:` rows in `tb/pending`:
+  the sign-off draws each kit macro's LEF pins and rails into the layout
+  and flags M4.S.2 in the 24 nm gap between a signal pin and that macro's
+  own rail. The narrower 1.2 slice's default windows now meet these gaps
+  (14 markers), so the slice is OPEN where the 1.1 slice passed. `make
+  check-macro-spacing` stands in and finds no marker that the design adds.
+- Mutants of the 1.2 top: 25 of 30 caught against 26. Four survivors are
+  those of release 1.1, proved equivalent at the ports by `make formal` of
+  release 1.1. The fifth holds one leaf bank's enable high, so the bank is
+  rewritten with its own word; only the monitor of `make
+  bench-gating-1.2` sees it, and its binds cannot enter the sign-off's
+  flattened mutant build.
+- Flat timing of both levels (`make flat-timing`) misses setup by 184.8 ps
+  in `func_off` at the slow corner on the slice's first reduction stage,
+  which meets setup in `func_on` and in the slice's own sign-off. The cause
+  was not found (run `layout_1_2_1`).
+- The top's setup slack falls from +76.3 ps to +12.3 ps. The worst path
+  now carries hold buffers that the early port clock put on a link
+  register's input, which its other path shares (run `signoff_release_7`).
+- Kept from release 1.1: the power-message model has no level 2; the
+  review's state with two tiles in one link buffer is proved unreachable
+  (run `link_storage_1`); no tool on this machine reads the UPF for
+  sign-off, and `make check-upf` with the power-down simulation stand in.
 
 ## Using the repository
 
