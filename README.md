@@ -138,6 +138,10 @@ Open:
 - The top's setup slack falls from +76.3 ps to +12.3 ps. The worst path
   now carries hold buffers that the early port clock put on a link
   register's input, which its other path shares (run `signoff_release_7`).
+- The release 1.2 scripts that replace release 1.1 scripts (the clock
+  stages, the GNUmakefile, the top's make file) and the 1.2 proof harnesses
+  repeat much of the scripts that they stand beside, since the 1.1 files
+  stay as released; the repeats were not factored out.
 - Kept from release 1.1: the power-message model has no level 2; the
   review's state with two tiles in one link buffer is proved unreachable
   (run `link_storage_1`); no tool on this machine reads the UPF for
