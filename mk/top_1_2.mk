@@ -136,11 +136,16 @@ route-top: cts-top
 	  $(PNR_RUN) $(call top_script,route.tcl) > $(TOP)/route.log 2>&1)
 
 # Pad the ends that still miss hold on the extracted wires, and route the changed nets again
+# Before the padding, hold buffers on paths with under HOLD_TRIM_SETUP ps of setup slack come out where the hold
+# slack through them, less their delay, stays HOLD_TRIM_GUARD ps above the margin.
 HOLD_ECO_MARGIN = 12
+HOLD_TRIM_SETUP = 60
+HOLD_TRIM_GUARD = 10
 hold-eco-top: route-top
 	$(call stage,$(TOP)/hold_eco.stamp,$(TOP)/route.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,hold_eco.tcl) \
 	  $(PNR_HOOK_HOLD_MISSED) $(PNR_HOOK_EXTRACT) $(SLICE_VIEW_FAST_LIB), \
-	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_ROUTE) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) ODB_FILE=$(TOP)/route.odb \
+	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_ROUTE) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_TRIM_SETUP=$(HOLD_TRIM_SETUP) \
+	    HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) ODB_FILE=$(TOP)/route.odb \
 	  $(PNR_RUN) $(call top_script,hold_eco.tcl) > $(TOP)/hold_eco.log 2>&1)
 
 finish-top: hold-eco-top

@@ -65,6 +65,57 @@ foreach inst [$block getInsts] {
     incr fill
   }
 }
+# Give back the hold buffers that setup needs
+# The routing stage pads hold on the global routes, and some of its buffers stand on paths that the extracted wires
+# leave far above the hold margin, where their delay comes off the setup slack. Each hold buffer on a path with less
+# setup slack than HOLD_TRIM_SETUP goes, worst setup first, while the hold slack through it, less the buffer's
+# delay at the slow corner, stays HOLD_TRIM_GUARD above the hold margin. The slacks are read again after each
+# removal, so the later buffers of a chain see the earlier ones gone.
+set trim_setup [expr {double($::env(HOLD_TRIM_SETUP))}]
+set trim_floor [expr {double($::env(HOLD_ECO_MARGIN)) + $::env(HOLD_TRIM_GUARD)}]
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set setup [get_property [get_pins $name/Y] slack_max]
+  if {$setup < $trim_setup} {
+    lappend candidates [list $name $setup]
+  }
+}
+set trimmed {}
+set trim_nets {}
+foreach candidate [lsort -real -index 1 $candidates] {
+  set name [lindex $candidate 0]
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set delay [expr {max($delay, [get_property $output arrival_max_$edge] - [get_property $input arrival_max_$edge])}]
+  }
+  set hold [get_property $output slack_min]
+  if {$hold - $delay >= $trim_floor} {
+    set nets [list [get_full_name [get_nets -of_objects $input]] [get_full_name [get_nets -of_objects $output]]]
+    # The removal takes one named cell; an empty or unmatched list would strip every buffer.
+    set count [llength [$block getInsts]]
+    remove_buffers [list $name]
+    if {[$block findInst $name] ne "NULL" || [llength [$block getInsts]] != $count - 1} {
+      error "hold-eco: taking out $name left [expr {$count - [llength [$block getInsts]]}] cells removed"
+    }
+    lappend trimmed $name
+    foreach net_name $nets {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set trim_nets $net_name 1
+      }
+    }
+  }
+}
+puts [format "hold-eco: %d of %d hold buffers on paths under %.0f ps of setup taken out" \
+  [llength $trimmed] [llength $candidates] $trim_setup]
+puts [format "hold-eco: after the trim, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
 source $::env(PNR_HOOK_HOLD_MISSED)
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN)
 detailed_placement
@@ -101,6 +152,12 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] eq "SIGNAL" && (![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]])} {
     dict set changed $name $net
+  }
+}
+foreach net_name [dict keys $trim_nets] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    dict set changed $net_name $net
   }
 }
 puts "hold-eco: $added cells added, $moved moved, [dict size $changed] nets to route again"
