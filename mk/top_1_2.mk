@@ -138,7 +138,9 @@ route-top: cts-top
 # Pad the ends that still miss hold on the extracted wires, and route the changed nets again
 # Before the padding, hold buffers on paths with under HOLD_TRIM_SETUP ps of setup slack come out where the hold
 # slack through them, less their delay, stays HOLD_TRIM_GUARD ps above the margin.
-HOLD_ECO_MARGIN = 12
+# The sign-off reads hold at the fast corner about 2 ps below the layout's timing (10.2 ps for 12.3 ps on the
+# layouts of run signoff_release_7), so the ECO pads to 14 ps to keep the 12 ps that release 1.1 signed off.
+HOLD_ECO_MARGIN = 14
 HOLD_TRIM_SETUP = 60
 HOLD_TRIM_GUARD = 10
 hold-eco-top: route-top
