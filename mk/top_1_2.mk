@@ -1,7 +1,7 @@
 # Top level, release 1.2
 
 .PHONY: views-slice-early synth-top floorplan-top place-top early-top check-floorplan-top \
-  cts-top route-top hold-eco-top finish-top \
+  bumps-top test-bumps-top cts-top route-top hold-eco-top finish-top \
   test-check-floorplan-top picture-top picture-top-final views-top
 
 TOP = $(BUILD)/hiz_top
@@ -16,7 +16,7 @@ top_script = $(call flow_script,hiz_top,$(1))
 # slow timing view cut from the slice floorplan. SLICE_VIEWS=final reads the
 # routed slice's abstract and its view of each corner instead, which the
 # stages from the clock tree on and the sign-off take unless told otherwise.
-ifneq ($(filter cts-top route-top hold-eco-top finish-top views-top signoff-top signoff picture-top-final,$(MAKECMDGOALS)),)
+ifneq ($(filter bumps-top test-bumps-top cts-top route-top hold-eco-top finish-top views-top signoff-top signoff picture-top-final,$(MAKECMDGOALS)),)
 SLICE_VIEWS ?= final
 endif
 SLICE_VIEWS ?= early
@@ -55,6 +55,23 @@ floorplan-top: synth-top
 	  $(call top_script,floorplan.tcl) $(call top_script,pdn.tcl), \
 	  env $(TOP_ENV) NETLIST=$(TOP)/synth/synth.v \
 	  $(PNR_RUN) $(call top_script,floorplan.tcl) > $(TOP)/floorplan.log 2>&1)
+
+# Bump map of release 1.2
+# The grid step's map with each power bump that reaches no strap of its net moved to the other power net
+BUMP_DIR = $(TOP)/bumps
+bumps-top: floorplan-top
+	$(call stage,$(BUMP_DIR).stamp,$(TOP)/floorplan.odb $(TOP)/bumps.csv $(call top_script,bumps.tcl), \
+	  env ODB_FILE=$(TOP)/floorplan.odb BUMP_MAP=$(TOP)/bumps.csv BUMP_DIR=$(BUMP_DIR) BUMP_PAD=16.0 \
+	  $(PNR_RUN) $(call top_script,bumps.tcl) > $(TOP)/bumps.log 2>&1)
+
+# The map must fail on a power bump over the notch, which no strap of either power net reaches
+test-bumps-top: floorplan-top
+	@env ODB_FILE=$(TOP)/floorplan.odb BUMP_MAP=tests/cases/bumps_dead.csv BUMP_DIR=$(BUMP_DIR)-test BUMP_PAD=16.0 \
+	  $(PNR_RUN) $(call top_script,bumps.tcl) > $(TOP)/bumps_test.log 2>&1; status=$$?; \
+	grep '^bumps:\|feeds no strap' $(TOP)/bumps_test.log | head -5; \
+	if [ $$status -ne 0 ] && grep -q 'bump at (300.0, 400.0) um feeds no strap' $(TOP)/bumps_test.log; then \
+	  echo "test: PASS, the bump map failed on a bump that feeds nothing"; \
+	else echo "test: FAIL, exit $$status"; exit 1; fi
 
 place-top: floorplan-top
 	$(call stage,$(TOP)/place.stamp,$(TOP)/floorplan.odb $(TOP_SDC_FILES) $(TOP_FLOW) \
@@ -150,7 +167,7 @@ hold-eco-top: route-top
 	    HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) ODB_FILE=$(TOP)/route.odb \
 	  $(PNR_RUN) $(call top_script,hold_eco.tcl) > $(TOP)/hold_eco.log 2>&1)
 
-finish-top: hold-eco-top
+finish-top: hold-eco-top bumps-top
 	$(call stage,$(TOP)/final.stamp,$(TOP)/hold_eco.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,finish.tcl) \
 	  $(SLICE_VIEW_FAST_LIB) $(BUILD)/hiz_slice/final.gds, \
 	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_FINISH) ODB_FILE=$(TOP)/hold_eco.odb \

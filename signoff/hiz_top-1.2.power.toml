@@ -1,4 +1,4 @@
-# Bump feed points of the top, written by flow/hiz_top/pdn.tcl; signoff/hiz_top.power.toml is a copy.
+# Bump feed points of the release 1.2 top, written by release/1.2/flow/hiz_top/bumps.tcl; signoff/hiz_top-1.2.power.toml is a copy.
 
 [power]
 sources.VDD = [
@@ -88,6 +88,12 @@ sources.VDD = [
   ["M9", 321.080, 24.000]
 ]
 sources.VDD_SW = [
+  ["M9", 96.320, 258.000],
+  ["M9", 96.320, 264.000],
+  ["M9", 96.320, 270.000],
+  ["M9", 96.320, 354.000],
+  ["M9", 96.320, 360.000],
+  ["M9", 96.320, 366.000],
   ["M9", 43.040, 306.000],
   ["M9", 43.040, 312.000],
   ["M9", 43.040, 318.000],

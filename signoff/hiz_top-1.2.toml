@@ -106,7 +106,7 @@ reason = "bits 541:538 of a footprint packet are reserved and ignored by the spe
 # Bump feed points
 [[rebuilt]]
 committed = "signoff/hiz_top-1.2.power.toml"
-built = "build/1.2/hiz_top/power_sources.toml"
+built = "build/1.2/hiz_top/bumps/power_sources.toml"
 
 # Goals of release 1.2
 # The plan's release 1.2 section sets them: the L outline of the smaller slices (357.264 x 435.780 um box), about
