@@ -354,8 +354,8 @@ after the early port clock, scan and the clock gates.
        the counts show no growth there.
      - Run top_hold_1: hold buffers on register to register paths 98 in
        release 1.1's scripts and 54 to 129 with the early port clock; the
-       sign-off's hold check of every mode and corner (run
-       signoff_release_7).
+       sign-off's hold check of every mode and corner (runs
+       signoff_release_7 and signoff_release_9).
    * - R12-3
      - The lead of 35 ps has no stated check against the sign-off's window
        for registers on port paths, no fast-corner figure and no way to
@@ -366,7 +366,8 @@ after the early port clock, scan and the clock gates.
        timer, never more than 40 ps from the mean at the slow corner (the
        window is 5% of the period, 47 ps, at every corner).
      - The clock stage's log gives each gate's offset (run top_hold_1);
-       the sign-off's clocks check on the 1.2 top (run signoff_release_7).
+       the sign-off's clocks check on the 1.2 top (runs signoff_release_7
+       and signoff_release_9).
    * - R12-4
      - A gated register group must load on every cause. Without the refill
        in the cleared flags' enable, every flag stays set after power-up
@@ -434,7 +435,8 @@ after the early port clock, scan and the clock gates.
        saving from its gate is not derived.
      - minor
      - The plan gives the power measured on the 1.2 layouts.
-     - The sign-off's power check (run signoff_release_7).
+     - The sign-off's power check (runs signoff_release_7 and
+       signoff_release_9).
    * - R12-12
      - A gated macro holds its output after an idle edge where the model
        drives an unknown value, so a mis-timed use of macro data shows a
@@ -444,3 +446,57 @@ after the early port clock, scan and the clock gates.
        edge of its clock without a read.
      - ``make bench-gating-1.2``, and its fault case
        ``make test-bench-gating-1.2``.
+
+Release 1.2 release runs
+------------------------
+
+The outputs of the release runs of 1.2 were read against the integration
+notes and the project's own checks before the release was handed off. Each
+finding below has its fix or its reason to stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H12-1
+     - Two power bumps of the north half (x 88 um, y 264 and 360 um) stand
+       over the channel between ``u_slice0`` and ``u_slice1`` of the
+       narrower 1.2 top. The grid step made them VDD bumps, no VDD strap
+       runs under their pads, and they fed nothing.
+     - major
+     - Each power bump that reaches no strap of its net takes the other
+       power net whose straps lie under its pad (here VDD_SW), and the flow
+       stops on a bump that feeds nothing.
+     - ``make test-bumps-top``; the bump map and drop of run
+       signoff_release_9.
+   * - H12-2
+     - The flat timing check failed in ``func_off`` at the slow corner by
+       184.8 ps on the slice's compare chain, which the slice's own
+       sign-off meets by 55.9 ps.
+     - major
+     - The check reads each arc from its table, as the sign-off does, and
+       prints the layout tool's reading with inputs that switch together
+       as a note.
+     - Run flat_timing_3; ``make flat-timing-1.2`` and its fault case in
+       run signoff_release_9.
+   * - H12-3
+     - Hold buffers that the routing stage put on the global routes stand
+       on the top's worst setup paths with over 30 ps of hold to spare on
+       the extracted wires (worst setup +12.3 ps).
+     - minor
+     - The hold ECO takes them out before it pads, while hold through each
+       stays 10 ps above its 14 ps margin.
+     - Run hold_trim_1; the sign-off's slack in run signoff_release_9.
+   * - H12-4
+     - The top's LEF abstract is the L's bounding box with every layer
+       blocked over it, so a tool that reads the abstract alone sees the
+       notch as taken.
+     - minor
+     - None in release 1.2, as in release 1.1. The integration notes say so
+       and give the L as the GDS draws it.
+     - Document Integration notes, section Outline and pins.

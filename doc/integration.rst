@@ -7,14 +7,21 @@ partitions already placed inside it. The top stays on VDD and keeps
 answering queries, and the slices sit on the switched supply VDD_SW, which
 your power manager may remove after a handshake.
 
+The notes describe release 1.2, built from commit f71a26a in its release run
+signoff_release_9 (``make signoff``), and each figure below comes from that
+run unless another run is named. Release 1.2 keeps the ports, their budgets
+and the power sequence of release 1.1, with narrower slices, a narrower
+outline and shorter scan chains in the slices. Release 1.1 can still be
+built and signed off with ``make signoff-1.1``.
+
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels from the final databases
-into ``build/handoff/``, which is not kept in the repository. It builds the
-layouts and their views first where they are missing or out of date, and it
-copies again only when a source or the commit has changed. Each file is named
-after its level (``hiz_top`` or ``hiz_slice``), corner (``slow``,
+into ``build/1.2/handoff/``, which is not kept in the repository. It builds
+the layouts and their views first where they are missing or out of date, and
+it copies again only when a source or the commit has changed. Each file is
+named after its level (``hiz_top`` or ``hiz_slice``), corner (``slow``,
 ``typical``, ``fast``) or mode (``func_on``, ``func_off``, ``scan_shift``).
 
 .. list-table::
@@ -74,14 +81,19 @@ check to fail on each.
 Outline and pins
 ----------------
 
-The outline is an L of 393.552 um by 435.780 um with its northeast quarter
-notched for the color cache, from the corner at (196.776, 217.890) um. The
+The outline is an L of 357.264 um by 435.780 um with its northeast quarter
+notched for the color cache, from the corner at (178.632, 217.890) um. The
 footprint ports are on the west edge and every other signal port is on the
 south edge. The north edge, the east edge and the two notch edges have no
 pins, so you can abut the color cache there. The top routes on M1 to M7 and
 the slices on M1 to M6. M8 and M9 carry the power grid and its bumps.
 
-The final layout of run signoff_release_3 has 1,215 signal pins (the LEF of
+Note that a LEF abstract is a rectangle. The top's LEF gives the bounding
+box of the L as its size and blocks every layer over the whole box, the
+notch included, so a tool that reads the abstract alone sees the notch as
+taken. The GDS draws the L as its boundary shape, on layer 235/0.
+
+The final layout of run signoff_release_9 has 1,215 signal pins (the LEF of
 its hand-off, read back):
 
 .. list-table::
@@ -98,7 +110,7 @@ its hand-off, read back):
    * - west, M4
      - ``fp0_valid``, ``fp0_ready``
      - 2
-     - y 58.140, 57.180
+     - y 51.804, 51.516
    * - west, M4
      - ``fp1_data[543:0]``
      - 544
@@ -110,35 +122,40 @@ its hand-off, read back):
    * - south, M5
      - ``scan_in[33:0]``
      - 34
-     - x 3.132 to 373.788
+     - x 3.132 to 274.236
    * - south, M5
      - ``scan_out[33:0]``
      - 34
-     - x 41.340 to 335.868
+     - x 30.204 to 297.468
    * - south, M5
-     - ``scan_en``, ``clk``, ``scan_clk``, ``rst_n``
+     - ``scan_en``, ``scan_clk``, ``rst_n``, ``clk``
      - 4
-     - x 69.756 to 74.748
+     - x 63.612 to 67.836
    * - south, M5
      - ``qry_ready``
      - 1
-     - x 83.388
+     - x 105.564
    * - south, M5
      - ``res_bound[31:0]``, ``res_valid``, ``res_level[1:0]``
      - 35
-     - x 111.612 to 132.156
+     - x 116.124 to 123.708, with ``res_valid`` apart at x 78.588
    * - south, M5
      - ``qry_valid``, ``qry_level[1:0]``, ``qry_index[9:0]``
      - 13
-     - x 136.956 to 146.844
+     - x 123.132 to 143.292
    * - south, M5
      - ``pwr_ack``, ``pwr_req``
      - 2
-     - x 190.908, 191.004
+     - x 173.340, 173.436
 
 That makes 1,092 pins on the west edge and 123 on the south edge. The
 supply pins are the M9 straps of the top's grid, 1.9 um wide on a 6 um
-pitch, inside the outline: 65 shapes of VDD, 61 of VDD_SW and 122 of VSS.
+pitch, inside the outline: 59 shapes of VDD, 53 of VDD_SW and 112 of VSS.
+One strap each of VDD_SW and VSS, beside the notch corner, is 1.6 um wide.
+
+The slice's abstract is 79.272 um by 182.520 um. Its 340 signal pins are on
+M5 along its south edge, from x 0.780 to 55.020 um, and its supply pins are
+17 M6 straps each of VDD_SW and VSS across its core.
 
 Port budgets
 ------------
@@ -223,15 +240,13 @@ inside the block through a two-stage synchronizer.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make clock-report`` measured these in the release run (run
-signoff_release_3, commit 0e70bd7); the run record "Worst endpoints and
-clock insertion of the release run" (run timing_endpoints_2) keeps them.
-Figures are late rising-edge arrivals at register and memory clock pins,
-with extracted parasitics of the final layouts and the 5% derate, from the
-clock port of the level named. A slice alone is timed from its own ``clk``
-pin; the top and flat rows from the top's ``clk`` or ``scan_clk`` port, so
-they include the top's clock mux, the slice clock gates and the slices'
-own trees. Every figure rests on the typical-only memory models and is an
+``make clock-report`` measured these in run signoff_release_9. Figures are
+late rising-edge arrivals at register and memory clock pins, with extracted
+parasitics of the final layouts and the 5% derate, from the clock port of
+the level named. A slice alone is timed from its own ``clk`` pin, and the
+top and flat rows from the top's ``clk`` or ``scan_clk`` port, so they
+include the top's clock mux, the slice clock gates and the slices' own
+trees. Every figure rests on the typical-only memory models and is an
 estimate.
 
 .. list-table::
@@ -246,82 +261,86 @@ estimate.
    * - ``hiz_slice``
      - ``core_clk`` (``func_on``)
      - slow
-     - 187.4 to 206.6
-     - 19.2
-     - 175.7 to 190.0
+     - 202.8 to 222.2
+     - 19.4
+     - 192.2 to 217.1
    * - ``hiz_slice``
      - ``core_clk`` (``func_on``)
      - fast
-     - 109.7 to 125.4
-     - 15.7
-     - 104.8 to 116.7
+     - 118.7 to 133.0
+     - 14.3
+     - 113.2 to 128.2
    * - ``hiz_slice``
      - ``scan_clk`` on ``clk`` (``scan_shift``)
      - slow
-     - 187.4 to 206.6
-     - 19.2
-     - 175.7 to 190.0
+     - 202.8 to 222.2
+     - 19.4
+     - 192.2 to 217.1
    * - ``hiz_slice``
      - ``scan_clk`` on ``clk`` (``scan_shift``)
      - fast
-     - 109.7 to 125.4
-     - 15.7
-     - 104.8 to 116.7
+     - 118.7 to 133.0
+     - 14.3
+     - 113.2 to 128.2
    * - ``hiz_top``, own registers
      - ``core_clk`` (``func_on``)
      - slow
-     - 416.8 to 436.2
-     - 19.4
-     - 424.7 to 440.8
+     - 406.1 to 479.4
+     - 73.3
+     - 488.8 to 491.0
    * - ``hiz_top``, own registers
      - ``core_clk`` (``func_on``)
      - fast
-     - 261.3 to 274.1
-     - 12.8
-     - 267.4 to 274.8
+     - 242.2 to 299.3
+     - 57.2
+     - 291.0 to 295.6
    * - ``hiz_top``, own registers
      - ``scan_clk`` (``scan_shift``)
      - slow
-     - 520.4 to 539.8
-     - 19.4
-     - 528.3 to 544.4
+     - 447.4 to 520.7
+     - 73.3
+     - 530.2 to 532.4
    * - ``hiz_top``, own registers
      - ``scan_clk`` (``scan_shift``)
      - fast
-     - 297.8 to 310.7
-     - 12.8
-     - 303.9 to 311.4
-   * - flat, 22,968 registers
+     - 254.6 to 311.8
+     - 57.2
+     - 303.4 to 308.0
+   * - flat, 16,504 registers
      - ``core_clk`` (``func_on``)
      - slow
-     - 413.5 to 448.3
-     - 34.8
-     - 401.8 to 440.8
-   * - flat, 22,968 registers
+     - 406.1 to 479.4
+     - 73.3
+     - 427.1 to 491.0
+   * - flat, 16,504 registers
      - ``core_clk`` (``func_on``)
      - fast
-     - 247.5 to 278.0
-     - 30.5
-     - 242.6 to 274.8
-   * - flat, 22,968 registers
+     - 242.2 to 299.3
+     - 57.2
+     - 257.8 to 295.6
+   * - flat, 16,504 registers
      - ``scan_clk`` (``scan_shift``)
      - slow
-     - 517.2 to 552.0
-     - 34.8
-     - 505.4 to 544.4
-   * - flat, 22,968 registers
+     - 447.4 to 520.7
+     - 73.3
+     - 468.4 to 532.4
+   * - flat, 16,504 registers
      - ``scan_clk`` (``scan_shift``)
      - fast
-     - 284.0 to 314.5
-     - 30.5
-     - 279.2 to 311.4
+     - 254.6 to 311.8
+     - 57.2
+     - 270.2 to 308.0
 
-A slice's own tree adds 187 to 207 ps (slow) ahead of its registers; at the
-top, each slice's ``clk`` pin is reached 238 to 254 ps (slow, ``func_on``)
-and 144 to 159 ps (fast) after the top's ``clk`` port, and the top's tree
-was built to that latency, so the flat skew of 34.8 ps (slow) spans both
-levels. In ``scan_shift`` the path through the clock mux's scan leg adds
-about 104 ps (slow) at every register alike, and skew is unchanged.
+A slice's own tree adds 203 to 222 ps (slow) ahead of its registers. At the
+top, each slice's ``clk`` pin is reached 244 to 257 ps (slow, ``func_on``)
+and 149 to 157 ps (fast) after the top's ``clk`` port, so the slice
+registers (438 to 470 ps, slow) fall inside the span of the top's own, and
+the flat skew is that of the top. Its early end is the footprint port
+registers, which the top's clock tree drives about 35 ps ahead of the mean
+register arrival, so that the footprint inputs need fewer hold buffers. Its
+late end is the links' tile buffers. In ``scan_shift`` the path through the
+clock mux's scan leg adds about 41 ps (slow) and 12 ps (fast) at every
+register alike, and skew is unchanged.
 
 Test
 ----
@@ -329,8 +348,9 @@ Test
 The block has 34 scan chains. Chains 0 to 9 run through the top and chains
 10+6s to 15+6s through slice s. Hold ``scan_en`` high for shift and low for
 capture and for function. ``scan_out`` is low whenever ``scan_en`` is low.
-The scan shift simulation of run signoff_release_3 shifted a pattern through
-every chain of the final netlists and found these lengths:
+The scan shift simulation of run signoff_release_9 (``make netlist-sims``)
+shifted a pattern through every chain of the final netlists and found these
+lengths:
 
 .. list-table::
    :header-rows: 1
@@ -344,14 +364,14 @@ every chain of the final netlists and found these lengths:
    * - 2, 4, 7, 9
      - ``hiz_top``
      - 696
-   * - 10+6s to 14+6s
+   * - 10+6s
      - slice s
-     - 667
-   * - 15+6s
+     - 397
+   * - 11+6s to 15+6s
      - slice s
-     - 668
+     - 398
 
-That is 6,954 scan flops in the top and 4,003 in each slice, so a full
+That is 6,954 scan flops in the top and 2,387 in each slice, so a full
 load takes 696 cycles of ``scan_clk``. Note that a chain of odd length
 delivers its pattern inverted, as the interface specification says under
 Clamps and scan.
@@ -363,10 +383,11 @@ Each rail has its own grid. Bumps stand on a 48 um grid with 16 um pads,
 the first column 40 um from the west edge and the first row 24 um from the
 south edge. Power and ground bumps alternate, so every power bump has
 ground bumps on its four sides. A power bump over a slice is VDD_SW and
-any other is VDD. Each bump feeds the M9 straps of its net under its pad,
-at three points along each strap. The map below is the one that the flow's
-grid step writes (``bumps.csv`` in the top's build folder) in run
-signoff_release_3 (commit 0e70bd7).
+any other is VDD, unless no strap of that net lies under its pad, in which
+case it takes the other power net. Each bump feeds the M9 straps of its net
+under its pad, at three points along each strap, and every bump feeds at
+least one strap. The map below is the one that the flow writes
+(``bumps/bumps.csv`` in the top's build folder, ``make bumps-top``).
 
 .. list-table::
    :header-rows: 1
@@ -376,27 +397,34 @@ signoff_release_3 (commit 0e70bd7).
      - Where
      - Current at the workload
    * - VDD
-     - 12
-     - 10 over the southwest quadrant (x 40 to 184 um, y 24 to 216 um) and
+     - 10
+     - 8 over the southwest quadrant (x 40 to 136 um, y 24 to 216 um) and
        2 in the top's strip under slices 2 and 3 (x 232 and 328 um, y 24 um)
-     - 102 mA, 8.5 mA a bump
+     - 72.5 mA, 7.2 mA a bump
    * - VDD_SW
-     - 14
-     - 8 over slices 0 and 1 (x 40 to 184 um, y 264 to 408 um) and 6 over
-       slices 2 and 3 (x 232 to 376 um, y 72 to 168 um)
-     - 317 mA, 22.7 mA a bump
+     - 12
+     - 4 over slices 0 and 1 (x 40 and 136 um, y 312 and 408 um), 2 over
+       the channel between them (x 88 um, y 264 and 360 um), which reach
+       the westernmost strap of ``u_slice1``, and 6 over slices 2 and 3
+       (x 184 to 328 um, y 72 to 168 um)
+     - 254.2 mA, 21.2 mA a bump
    * - VSS
-     - 26
+     - 21
      - between the power bumps over the whole outline
-     - 419 mA, 16.1 mA a bump
+     - 326.7 mA, 15.6 mA a bump
 
-Run signoff_release_3 gives 50.0 mW for each slice and 264.2 mW for the
+The sign-off's drop analysis takes these bumps as its sources: 84 feed
+points on VDD, 84 on VDD_SW and 162 on VSS
+(``signoff/hiz_top-1.2.power.toml``, a copy of the flow's
+``power_sources.toml``).
+
+Run signoff_release_9 gives 40.04 mW for each slice and 205.80 mW for the
 block with its four slices at the sustained full-rate workload. The
-currents above are these powers at 0.63 V, with the slices' 200.0 mW on
-VDD_SW and the remaining 64.2 mW on VDD. These figures rest on the
-typical-only models of the two memory macros and on the specification's
-estimates of their power (1.8 mW a leaf bank, 1.2 mW a level-1 macro), so
-they are estimates.
+currents above are these powers at 0.63 V, with the slices' 160.15 mW on
+VDD_SW and the remaining 45.65 mW on VDD (``make power-breakdown-1.2``).
+These figures rest on the typical-only models of the two memory macros and
+on the specification's estimates of their power (1.8 mW a leaf bank,
+1.2 mW a level-1 macro), so they are estimates.
 
 The static drop limit is 3% at 1.25 times the workload's power, which is
 2.4% at the workload's power. The block shares it as 1.6% (10.1 mV) at the
@@ -404,11 +432,11 @@ top and 0.8% (5.0 mV) in the slices, because on VDD_SW the slice's drop
 adds to the top's. Both are measured from the bumps, each taken as an ideal
 source at its nominal voltage. Your package, bumps and chip grid drop is
 therefore added on top of the block's drop, and your own budget must leave
-room for it. Run signoff_release_3, on the bump map above, read 1.33% on
-VDD, 1.33% on VDD_SW and 1.26% on VSS at the top, and 0.29% on VDD_SW and
-0.27% on VSS in the slice. On VDD_SW the two add to 1.62%, within the 2.4%
-of the whole block; on VSS they add to 1.53%. These drops are estimates for
-the same reason as the power.
+room for it. Run signoff_release_9, on the bump map above, read 0.92% on
+VDD, 1.31% on VDD_SW and 0.88% on VSS at the top, and 0.26% on VDD_SW and
+0.23% on VSS in the slice. On VDD_SW the two add to 1.57%, within the 2.4%
+of the whole block, and on VSS they add to 1.12%. These drops are estimates
+for the same reason as the power.
 
 Power sequence
 --------------
@@ -422,14 +450,11 @@ mid-sequence is served when the sequence ends. The domains, the supply
 states and the clamps are described in the document "Power intent".
 
 The cycle counts below were measured at the ports and inside on the final
-netlists of release 1.1 in run signoff_release_6 (``make power-down-top``
-inside it). Release 1.0 (runs signoff_release_3 and power_down_2) drained
-one cycle longer after the last tile and up to five cycles longer after a
-CLEAR. Cycle r is the
-cycle in which ``pwr_req`` is first high and u the cycle in which it is
-first low. The normal case has random traffic ahead of the request. The
-worst case has both ports offering a tile every cycle, all into one slice,
-so that its input queue stays full.
+netlists of release 1.2 in run signoff_release_9 (``make power-down-top``,
+part of ``make netlist-sims``). Cycle r is the cycle in which ``pwr_req`` is
+first high and u the cycle in which it is first low. The normal case has
+random traffic ahead of the request. The worst case has both ports offering
+a tile every cycle, all into one slice, so that its input queue stays full.
 
 .. list-table::
    :header-rows: 1
@@ -511,24 +536,61 @@ so that its input queue stays full.
      - u+268
      - u+268
 
-Allow 18 cycles from ``pwr_req`` high to ``pwr_ack`` high. Release 1.1
-ends the drain in the cycle that writes the last accepted tile's update,
-once every accepted CLEAR has taken effect, without waiting for the slices
-to return link credits. A CLEAR then drains in 2 cycles alone and in at
-most 12 behind tiles for a busy slice, where release 1.0 took up to 17 and
-let ``pwr_ack`` rise at r+21. The longest drain, 14 cycles, comes from a
-stream into one slice on both ports, where a tile accepted in r waits
-behind three others for the same link. The figures are from the
-testbench's ``drain`` and ``drain_stream`` tests on the patched RTL
-(``make bench-drain-stream``) and from the netlist power-down simulation
-of the release run. A power-up always takes 267 cycles from ``pwr_req`` low
-to ``pwr_ack`` low.
+Allow 18 cycles from ``pwr_req`` high to ``pwr_ack`` high. The drain ends
+in the cycle that writes the last accepted tile's update, once every
+accepted CLEAR has taken effect, without waiting for the slices to return
+link credits. The same simulation measured the drain in each of its 14
+power-down cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic ahead of the request
+     - Drain done (d)
+     - ``pwr_ack`` high
+   * - random traffic (the normal case)
+     - r+10
+     - r+14
+   * - one-slice stream on both ports, four cases (the worst case)
+     - r+12 to r+14
+     - r+16 to r+18
+   * - row-major stream over all four slices, two cases
+     - r+11, r+12
+     - r+15, r+16
+   * - one tile alone
+     - r+9
+     - r+13
+   * - tiles into idle slices 0 and 1, accepted together
+     - r+10
+     - r+14
+   * - last updates of slices 0 and 1 in one cycle
+     - r+13
+     - r+17
+   * - CLEAR alone, or a tile dropped beside a CLEAR
+     - r+2
+     - r+6
+   * - CLEAR behind a one-slice stream on ``fp1``
+     - r+11
+     - r+15
+   * - CLEAR on ``fp0`` beside a one-slice stream on ``fp1``
+     - r+12
+     - r+16
+
+Every case drained in the same cycle as on the netlists of release 1.1
+(run signoff_release_6), against which the specification's bound of r+14
+was set. The longest drain, 14 cycles, comes from a stream into one slice
+on both ports, where a tile accepted in r waits behind three others for
+the same link. The testbench's ``drain_stream`` test on the RTL of release
+1.2 (``make bench-drain-stream-1.2``) found the same bound, r+14, for that
+stream in each of four phases and for a burst of four tiles into each idle
+slice. A power-up always takes 267 cycles from ``pwr_req`` low to
+``pwr_ack`` low.
 
 Queries are answered in every phase, and ``qry_ready`` stayed high
 throughout. The footprint ports are not ready from r+1 until u+268, and a
-footprint that you present in that time waits at the port. Run signoff_release_3
-counted the answers of each phase by the cycle in which the query read the
-levels:
+footprint that you present in that time waits at the port. Run
+signoff_release_9 counted the answers of each phase over the 14 power-down
+cases, by the cycle in which the query read the levels:
 
 .. list-table::
    :header-rows: 1
@@ -541,48 +603,52 @@ levels:
    * - on
      - before r and from u+268
      - accepted
-     - 0 (1342 answers)
-     - 1 (341), 2 (651)
+     - 0 (1373 answers)
+     - 1 (361), 2 (689)
    * - drain
      - r+1 to d
      - not ready
-     - 0 (14)
-     - 1 (15), 2 (33)
+     - 0 (22)
+     - 1 (27), 2 (51)
    * - clamp to acknowledge
      - d+1 to d+3
      - not ready
-     - 0 (6)
-     - 1 (1), 2 (8)
+     - 0 (12)
+     - 1 (4), 2 (12)
    * - off
      - d+4 to u
      - not ready
-     - 0 (89)
-     - 1 (91), 2 (176)
+     - 0 (187)
+     - 1 (154), 2 (357)
    * - wake
      - u+1 to u+9
      - not ready
-     - 0 (12)
-     - 1 (8), 2 (28)
+     - 0 (21)
+     - 1 (20), 2 (49)
    * - refill
      - u+10 to u+267
      - not ready
-     - 0 (142) or 1 (154)
-     - 1 (302), 2 (635)
+     - 0 (309) or 1 (295)
+     - 1 (627), 2 (1231)
 
 Level 1 stays in the top, so tile queries get tile bounds while the slices
 are off. During the refill a tile query that meets the refill's read of
 level 1 is answered from its block, with ``res_level`` 1, as the interface
 specification describes under Queries.
 
-Open tool items
----------------
+Open sign-off items
+-------------------
 
 The top is not signed off. Its DRC stands open on a ``tool:`` row for rule
 M4.S.2 in ``tb/pending``, and the slice has the same row. The sign-off
 draws each kit macro's abstract into the layout and marks the 24 nm gap
 between a macro's signal pin and its own M4 supply rail, where no shape of
-the design takes part (640 markers in the sampled windows of the top in run
-signoff_release_3). The project's own check ``make check-macro-spacing``
-stands in. It runs the kit's deck around every macro with and without the
-design's shapes, and it finds no marker that the design adds at either
-level.
+the design takes part (668 markers in the sampled windows of the top and
+14 in those of the slice in run signoff_release_9). The project's own check
+``make check-macro-spacing`` stands in. It runs the kit's deck around every
+macro with and without the design's shapes, and it finds no marker that
+the design adds at either level.
+
+The top's sign-off in that run is also open on its mutant score (25 of 30
+mutants caught, against at least 85%), which is not a tool row, and on its
+levels, because the slice's verdict is open.

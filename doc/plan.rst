@@ -617,8 +617,16 @@ about 35 ps before the mean arrival at the slow corner and never more than
 the period, 47 ps, at every corner). The chains are stitched again leaf by
 leaf, each keeping its flops, its scan input and its scan output gate. Hold
 repair pads only the ends below its margin, and a scripted ECO on the
-routed top pads the ends that the extracted wires leave within 12 ps of
-hold (``make hold-eco-top``).
+routed top pads the ends that the extracted wires leave within 14 ps of
+hold (``make hold-eco-top``); the sign-off reads fast-corner hold about
+2 ps below the layout's timing, so that the top keeps the 12 ps of release
+1.1. Before it pads, the ECO takes out the hold buffers that setup needs
+back: the routing stage pads hold on the global routes, and on the
+extracted wires 103 of its buffers stand on paths with under 60 ps of
+setup slack, 100 of them with over 30 ps of hold slack. Each goes, worst
+setup first, while the hold slack through it, less its delay at the slow
+corner, stays 10 ps above the margin. On the release layouts 47 went, and
+the top's sign-off setup rose from +12.3 to +29.8 ps (run hold_trim_1).
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +648,7 @@ hold (``make hold-eco-top``).
      - 26,751 and 6,956
    * - top cells on the final layout (hold repair)
      - 42,196 (7,695)
-     - 38,093 (3,353)
+     - 38,059 (3,319)
    * - top die, bounding box of the L
      - 393.552 x 435.780 um
      - 357.264 x 435.780 um
@@ -651,7 +659,7 @@ hold (``make hold-eco-top``).
      - 264.2 mW (64.1 and 200.1)
      - 205.8 mW (45.7 and 160.2)
 
-The figures of release 1.2 are those of run signoff_release_7, and those of
+The figures of release 1.2 are those of run signoff_release_9, and those of
 release 1.1 of run signoff_release_6. The macros take 140.2 mW of the
 205.8 mW: 77.8 mW by their models, 4.7 mW of leakage and 62.4 mW of
 estimates, against 181.7 mW in release 1.1. The rest of the saving comes
@@ -674,16 +682,16 @@ The planned size of release 1.2 follows from these counts.
    * - ``hiz_top``
      - about 26,800 cells (26,751, 6,956 of them registers), 4 macros and
        the 4 slices
-     - 38,093 cells, 6,206 taps and 4 macros
+     - 38,059 cells, 6,206 taps and 4 macros
      - about 15,000 cells and 4 macros
    * - whole block
      - about 66,000 cells (65,947) and 36 macros
-     - 84,129 cells, 13,046 taps and 36 macros
+     - 84,095 cells, 13,046 taps and 36 macros
      - about 107,000 placed instances
 
 The slice is well below the first estimate, and the top is 78% above it,
 because the links, the port registers, level 2 and the level-1 cleared
-flags hold whole tiles and bounds in flops. The block places 97,175 cells
+flags hold whole tiles and bounds in flops. The block places 97,141 cells
 and taps against the estimate's 107,000 instances.
 
 Of the slice's hold buffers, 159 now serve the bank inputs, 158 the link
@@ -705,3 +713,13 @@ port buffers, which the sign-off requires at every switching port, and the
 repeaters of the long link wires, which the L outline sets, stay. The
 top's worst setup end is now the enable of a level-1 macro's read gate, a
 check that the macro gates bring in.
+
+The project's flat timing check of release 1.2 (``make flat-timing-1.2``)
+reads every arc from its Liberty table, as the sign-off does. With the
+layout tool's default, which times the inputs of a gate that carry one
+signal as switching together, the flat reading of the slice's bound compare
+chain lost 24 to 28 ps at each OA332 whenever the slice reset was held by
+case analysis, and read 184.8 ps short in ``func_off`` at the slow corner,
+where the slice's own sign-off reads +55.9 ps on the same path (run
+flat_timing_3). The check prints that default reading as a note beside its
+own.

@@ -68,3 +68,5 @@ signoff_1_2_slice_1,f533bbd,sign-off of the 1.2 slice (OPEN on the DRC tool row 
 signoff_release_7,21d5ac4,make signoff from a clean checkout (release 1.2; slice OPEN on DRC tool row; top OPEN on mutants DRC and levels),12.3,0.0,10.2,0,668,155689,38093
 flat_timing_3,bcb63c1,flat timing of both levels on the layouts of signoff_release_7 with each arc read from its table (func_off slow -184.8 ps under the layout tool's joint-input delay),0.8,0.0,9.8,,,,
 hold_trim_1,a804f20,release 1.2 top final with the hold trim (47 of 103 buffers on paths under 60 ps) and the hold ECO at 14 ps; sign-off slack and parasitics only,29.8,0.0,12.8,,,,
+signoff_release_8,a804f20,make signoff from a clean checkout under an empty environment (every step passed; two VDD bumps over a channel fed nothing; superseded),29.8,0.0,12.8,0,668,155689,38059
+signoff_release_9,f71a26a,make signoff from a clean checkout under an empty environment (release 1.2; every step passed; slice OPEN on DRC tool row; top OPEN on mutants DRC and levels),29.8,0.0,12.8,0,668,155689,38059

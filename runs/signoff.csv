@@ -57,20 +57,20 @@ hiz_top-1.2,bench_tiles_per_kcycle,2000
 hiz_top-1.2,bench_tiles_per_kcycle_2x2,2000
 hiz_top-1.2,bench_visible_cycles,12
 hiz_top-1.2,bench_visible_cycles_contended,14
-hiz_top-1.2,cell_area_um2,5627.22
+hiz_top-1.2,cell_area_um2,5624.56
 hiz_top-1.2,core_area_um2,86961.4
 hiz_top-1.2,die_area_um2,155689
 hiz_top-1.2,excepted_endpoints,12
 hiz_top-1.2,exceptions,9
-hiz_top-1.2,hold_slack_ns,0.01018
-hiz_top-1.2,inserted_cells,11342
+hiz_top-1.2,hold_slack_ns,0.01278
+hiz_top-1.2,inserted_cells,11308
 hiz_top-1.2,max_delays_ns,0.9433
 hiz_top-1.2,period_ns,0.9433
-hiz_top-1.2,power_mw,205.809
-hiz_top-1.2,setup_slack_ns,0.01227
+hiz_top-1.2,power_mw,205.8
+hiz_top-1.2,setup_slack_ns,0.029773
 hiz_top-1.2,synth_cells,26751
 hiz_top-1.2,timed_endpoints,47118
-hiz_top-1.2,wire_length_um,626785
+hiz_top-1.2,wire_length_um,626780
 hiz_top_eco,bench_clear_closed_cycles,9
 hiz_top_eco,bench_drain_cycles,14
 hiz_top_eco,bench_tiles_per_kcycle,2000

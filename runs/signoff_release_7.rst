@@ -6,7 +6,7 @@ commit 21d5ac4 with an empty build folder, from 08:07 to 09:19 (72
 minutes), with sign-off 1.6d. It built both levels of release 1.2 to GDS,
 built the hand-off and read it back, ran the sign-off command on the slice
 and on the top, and then every own check, netlist simulation and bench of
-the release. Two of its 24 steps failed::
+the release. Two of its 21 steps failed::
 
   signoff: failed: own-checks power-breakdown-1.2
 

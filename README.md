@@ -10,12 +10,13 @@ hardened slice partitions `hiz_slice` on a switched supply, 32 leaf banks
 
 <img src="doc/images/hiz_top_1.2_final.png" alt="Final top level of release 1.2, upper grid" width="320">
 
-The final top level of release 1.2 (`make picture-top-final`): the L outline
-with its notch, the four narrower slices, the M9 straps and the M8 bridges
-between the slices. The pictures of release 1.1 stay in `doc/images/`
-(`hiz_top_final.png`, `hiz_top_placed.png`, `hiz_top_eco.png`).
+The final top level of release 1.2 (`make picture-top-final`, run
+`signoff_release_9`): the L outline with its notch, the four narrower
+slices, the M9 straps and the M8 bridges between the slices. The pictures of
+release 1.1 stay in `doc/images/` (`hiz_top_final.png`,
+`hiz_top_placed.png`, `hiz_top_eco.png`).
 
-**Release 1.2 is commit 21d5ac4. It is not signed off.** It is a new layout
+**Release 1.2 is commit f71a26a. It is not signed off.** It is a new layout
 of both levels from the RTL of release 1.1 with area and power recoveries,
 each traced to its cause (document Sebastopol-HZ design plan, section
 Release 1.2):
@@ -26,26 +27,26 @@ Release 1.2):
   a tile writes back only the banks whose quads it covers;
 - the port registers are clocked about 35 ps ahead of the mean arrival that
   the port budgets count from, the chains are stitched leaf by leaf once the
-  tree stands, hold is padded only where it misses, and a scripted ECO on the
-  routed top pads the last ends within 12 ps of hold;
+  tree stands, and hold is padded only where it misses;
+- a scripted ECO on the routed top takes out the hold buffers that setup
+  needs back and hold does not, then pads the ends within 14 ps of hold;
 - the slice is sized for 54% utilization on its final layout, and the top's
-  L outline follows the narrower slices.
+  L outline follows the narrower slices, with each power bump on a net whose
+  straps lie under its pad.
 
-One `make signoff` from a clean checkout of 21d5ac4 with an empty build
-folder (run `signoff_release_7`) built both levels to GDS, built and read
-back the hand-off, ran the sign-off command on each level and every own
-check, netlist simulation and bench of the release. The slice ends SIGNOFF
-OPEN, open on DRC alone, on its `tool:` row (the sign-off flags the 24 nm
-gaps between a leaf bank's own pins and rails, which its default windows now
-meet; `make check-macro-spacing` finds no marker that the design adds). The
-top ends SIGNOFF OPEN on three rows: DRC (`tool:`, the same gaps at the
-level-1 macros), levels (the slice's OPEN verdict) and mutants, 25 of 30
-caught against 26, which is not a tool row. Of the run's 24 steps, two
-failed: the own checks, on the flat timing in `func_off` at the slow corner
-(below), and the power breakdown, which stopped on a cell name of the 1.2
-clock script; commit 0396b56 mends the script, and it then passed on the
-run's outputs (205.8 mW). Only SIGNOFF PASS at every level signs the design
-off, so release 1.2 is handed off from this run with these items open.
+One `make signoff` from a clean checkout of f71a26a with an empty build
+folder and an empty environment (run `signoff_release_9`) built both levels
+to GDS, built and read back the hand-off, ran the sign-off command on each
+level and every own check, netlist simulation and bench of the release.
+Every one of its 22 steps passed. The slice ends SIGNOFF OPEN, open on DRC
+alone, on its `tool:` row (the sign-off flags the 24 nm gaps between a leaf
+bank's own pins and rails, which its default windows now meet; `make
+check-macro-spacing` finds no marker that the design adds). The top ends
+SIGNOFF OPEN on three rows: DRC (`tool:`, the same gaps at the level-1
+macros), levels (the slice's OPEN verdict) and mutants, 25 of 30 caught
+against 26, which is not a tool row. Only SIGNOFF PASS at every level signs
+the design off, so release 1.2 is handed off from this run with these items
+open.
 
 Release 1.1 is commit a8d26a2 (run `signoff_release_6`), and `make
 signoff-1.1` rebuilds it: its sources are held to their checksums in CI.
@@ -55,7 +56,7 @@ Release 1.0 is commit 82c853c (run `signoff_release_4`).
 
 Each figure names the run behind it; `runs/runs.csv` is the run table and
 `runs/*.rst` holds a record of each run. The figures of release 1.2 come
-from run `signoff_release_7` on commit 21d5ac4, and those of release 1.1
+from run `signoff_release_9` on commit f71a26a, and those of release 1.1
 from run `signoff_release_6` on commit a8d26a2 (its changed top). Every
 timing, power and drop figure rests on the typical-only models of the two
 memory macros (with a 10% derate) and on the specification's estimates of
@@ -69,17 +70,18 @@ their power, so it is an estimate.
 | Mutants caught, top / slice | 85% of 30 and 70% of 20 | 86.7%, 100% / 93%, 85% | 83.3%, 100% / 93.3%, 95% (top open) |
 | Coverage of lines and branches | 90% | 100% | 100% |
 | Slice setup / hold slack | 0 or more | +43.8 / +7.1 ps | +55.9 / +12.5 ps |
-| Top setup / hold slack, every mode | 0 or more | +76.3 / +12.1 ps | +12.3 / +10.2 ps |
+| Top setup / hold slack, every mode | 0 or more | +76.3 / +12.1 ps | +29.8 / +12.8 ps |
+| Flat setup / hold slack, both levels (own check) | 0 or more | +24.2 / +12.0 ps | +21.4 / +13.1 ps |
 | Port registers from the mean arrival | 47 ps (5% of the period) | 12 ps | 38.8 ps |
-| Static drop, top, VDD / VDD_SW / VSS | 1.6% | 1.33 / 1.33 / 1.26% | 0.93 / 1.31 / 0.88% |
+| Static drop, top, VDD / VDD_SW / VSS | 1.6% | 1.33 / 1.33 / 1.26% | 0.92 / 1.31 / 0.88% |
 | Static drop, slice | 0.8% | 0.29% | 0.26% |
 | Router markers | 0 | 0 / 0 | 0 / 0 |
 | Power at the workload, block (VDD / VDD_SW) | none | 264.2 mW (64.1 / 200.1) | 205.8 mW (45.7 / 160.2) |
 | Slice cells / registers at synthesis | 14,100 / 2,400 (goals of 1.2) | 17,346 / 4,003 | 9,799 / 2,387 |
 | Slice cells on the final layout (hold buffers) | | 19,308 (166) | 11,509 (489) |
-| Top cells at synthesis / on the final layout | | 26,772 / 42,196 | 26,751 / 38,093 |
-| Top cells added by the layout flow: hold, placement repeaters, setup, port, electrical | | 7,695, 4,363, 522, 1,173, 1,579 | 3,353, 4,195, 1,668, 1,174, 1,002 |
-| Block cells and taps (without fill and decap) | about 107,000 placed instances | 132,561 | 97,175 |
+| Top cells at synthesis / on the final layout | | 26,772 / 42,196 | 26,751 / 38,059 |
+| Top cells added by the layout flow: hold, placement repeaters, setup, port, electrical | | 7,695, 4,363, 522, 1,173, 1,579 | 3,319, 4,195, 1,668, 1,174, 1,002 |
+| Block cells and taps (without fill and decap) | about 107,000 placed instances | 132,561 | 97,141 |
 | Die, slice / top bounding box | slice at 54% utilization | 16,125 / 171,502 um2 | 14,469 / 155,689 um2 |
 | Slice utilization | 54% | 55.4% | 53.6% |
 | Channels between slices | at most 12 um | 10.008 / 10.056 um | 10.008 / 10.056 um |
@@ -87,7 +89,7 @@ their power, so it is an estimate.
 
 ## What is closed and what is open
 
-Closed in release 1.2 (run `signoff_release_7` unless another is named):
+Closed in release 1.2 (run `signoff_release_9` unless another is named):
 - the causes of the cells that the layout flow inserts and of the workload
   power of release 1.1, counted exactly to the final layouts (`make
   inserted-cells`, run `inserted_cells_1`; `make power-breakdown`, run
@@ -102,19 +104,31 @@ Closed in release 1.2 (run `signoff_release_7` unless another is named):
 - the clock gates, with the monitors of `make bench-gating-1.2` (169 runs)
   and the miter proofs that the gated flags and merge registers load as
   those of release 1.1 (`make formal`);
-- the top's hold buffers at their causes: 3,353 against 7,695, of which
-  2,596 on the port bits (5,015 with the release 1.1 scripts) and 102 on
+- the top's hold buffers at their causes: 3,319 against 7,695, of which
+  2,602 on the port bits (5,015 with the release 1.1 scripts) and 107 on
   scan stitches (391), with each large class held to its goal by `make
-  inserted-cells`;
+  inserted-cells`; the hold buffers that the routing stage put on
+  setup-critical paths that hold did not need are taken out again (run
+  `hold_trim_1`), so the top's setup is +29.8 ps against +12.3 ps in the
+  first release run of 1.2 (run `signoff_release_7`);
 - both levels to GDS, the sign-off's goals of 1.2 (cells, registers, die,
   inserted cells, power), slack at every mode and corner, drop, clocks,
   electrical, equivalence, LVS and power at both levels;
-- the hand-off with its manifest, which names commit 21d5ac4, and its
-  read-back (`make check-handoff`, 7 damaged copies);
+- the hand-off with its manifest, which names commit f71a26a, and its
+  read-back (`make check-handoff`, 7 damaged copies), with the integration
+  notes (document Integration notes) on release 1.2;
+- the bump map: every bump feeds its net's straps, and the flow stops on a
+  bump that feeds nothing (`make test-bumps-top`); two power bumps over the
+  channel between `u_slice0` and `u_slice1` fed nothing in run
+  `signoff_release_8`;
 - the four-state reset check, the scan shift through all 34 chains, the
   four-state power-down of the final netlists with the drain measured, the
   160-seed sweep, the longest drains (d = r+14), the UPF check and the
-  project's own layout checks with their fault cases, on release 1.2;
+  project's own layout checks with their fault cases, on release 1.2; the
+  flat timing check reads each arc from its table as the sign-off does,
+  since the layout tool's default delay for inputs of a gate that switch
+  together had read the slice's compare chain 184.8 ps short in `func_off`
+  under the held slice reset (run `flat_timing_3`);
 - release 1.1 stays buildable (`make signoff-1.1`), its sources and
   recorded figures held to their checksums in CI.
 
@@ -131,17 +145,24 @@ Open:
   rewritten with its own word; only the monitor of `make
   bench-gating-1.2` sees it, and its binds cannot enter the sign-off's
   flattened mutant build.
-- Flat timing of both levels (`make flat-timing`) misses setup by 184.8 ps
-  in `func_off` at the slow corner on the slice's first reduction stage,
-  which meets setup in `func_on` and in the slice's own sign-off. The cause
-  was not found (run `layout_1_2_1`).
-- The top's setup slack falls from +76.3 ps to +12.3 ps. The worst path
-  now carries hold buffers that the early port clock put on a link
-  register's input, which its other path shares (run `signoff_release_7`).
+- Inputs of a gate that switch together are a delay that the sign-off's
+  tables do not hold. The flat check prints the layout tool's reading of
+  it as a note: -184.8 ps in `func_off` at the slow corner on the slice's
+  compare chain, in a mode where the slices are unpowered, and within
+  0.4 ps of the check's own reading in `func_on` (run `flat_timing_3`).
+  Why holding the slice reset brings that delay on was not found.
+- The top's setup slack is +29.8 ps against +76.3 ps in release 1.1. The
+  worst end is now the enable of a level-1 macro's read clock gate, a
+  check that the macro gates bring in, with no hold buffer on its way.
+  The flat setup slack is +21.4 ps against +24.2 ps.
+- The top's LEF abstract is a rectangle: it gives the L's bounding box and
+  blocks every layer over it, the notch included, as in release 1.1. The
+  GDS draws the L (document Integration notes, section Outline and pins).
 - The release 1.2 scripts that replace release 1.1 scripts (the clock
-  stages, the GNUmakefile, the top's make file) and the 1.2 proof harnesses
-  repeat much of the scripts that they stand beside, since the 1.1 files
-  stay as released; the repeats were not factored out.
+  stages, the GNUmakefile, the top's make file, the flat timing target, the
+  bump map's writer) and the 1.2 proof harnesses repeat much of the scripts
+  that they stand beside, since the 1.1 files stay as released; the repeats
+  were not factored out.
 - Kept from release 1.1: the power-message model has no level 2; the
   review's state with two tiles in one link buffer is proved unreachable
   (run `link_storage_1`); no tool on this machine reads the UPF for
@@ -152,7 +173,8 @@ Open:
 The project needs the machine's installed tools: `signoff` (the project's
 sign-off command), the synthesis, layout, simulation and equivalence tools
 named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD and
-KLayout. The test command is:
+KLayout, and a Python with the klayout module for the GDS merge (`PYTHON_EXE`,
+`/opt/eda/bin/python3` unless set). The test command is:
 
     make ci
 
@@ -170,22 +192,24 @@ a8d26a2 (the testbench is now the locked one), and
 
 `make ci` checks the release 1.1 sources against those lists (and that the
 check fails on a damaged copy), runs the function checks of release 1.1
-(lock, design, bench on the RTL, coverage and mutants of the slice, the
-top and the changed top), the function checks of release 1.2, the
-four-state reset check of the 1.2 RTL, the 1.2 slice flow through global
-placement with equivalence of its netlist to the RTL, the early sign-off
-runs of both 1.2 levels, and the floorplan and scan checks. Other targets:
+(lock, design, bench on the RTL, coverage and mutants of the slice, the top
+and the changed top), the function checks of release 1.2, the four-state
+reset check of the 1.2 RTL, the 1.2 slice flow through global placement with
+equivalence of its netlist to the RTL, the early sign-off runs of both 1.2
+levels, the floorplan and scan checks, and the top's bump map with its fault
+case. Other targets:
 
 | Target | What it builds |
 |---|---|
 | `make model` | the protocol models (needs the `rumur` package) |
 | `make place-slice`, `make views-slice` | the 1.2 slice through placement, or to GDS and its views |
 | `make place-top`, `make finish-top`, `make views-top` | the 1.2 top through placement, to GDS, or its views for the chip |
+| `make hold-eco-top` | the scripted ECO on the routed 1.2 top: hold buffers that setup needs back taken out, then the ends within 14 ps of hold padded |
 | `make signoff` | the release run of 1.2: both levels to GDS, the sign-off command on each, the project's own checks, the netlist simulations, the seed sweep, the longest drains and the hand-off |
 | `make signoff-1.1` | the release run of 1.1 (`make signoff` of the `Makefile`) |
 | `make handoff`, `make check-handoff` | the hand-off folder `build/1.2/handoff/` with its manifest, and its read-back |
 | `make check-upf`, `make timing-summary`, `make clock-report`, `make unit-sizes` | the power-intent check, worst endpoints, clock insertion and skew, cells by unit |
-| `make own-checks`, `make netlist-sims` | the project's own layout checks and netlist simulations |
+| `make own-checks-1.2`, `make netlist-sims` | the project's own layout checks of release 1.2 (with `make flat-timing-1.2`, which reads each arc from its table as the sign-off does) and the netlist simulations |
 | `make picture-slice`, `make picture-top`, `make picture-top-final` | the layout pictures |
 | `make bench-seeds`, `make bench-drain-stream-1.2` | 160 seeds of the top's testbench and the longest drains on the RTL of release 1.2 |
 | `make eco-1.1`, `make bench-seeds-eco-1.1` | the release 1.1 change on the routed top of release 1.0, and its seed sweep |
