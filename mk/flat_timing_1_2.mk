@@ -7,9 +7,10 @@
 
 .PHONY: flat-timing-1.2 test-flat-timing-1.2 own-checks-1.2 test-own-checks-1.2
 
-own-checks-1.2: check-slvt check-partitions check-clock-slew flat-timing-1.2 check-macro-spacing check-upf clock-report
+own-checks-1.2: check-slvt check-partitions check-clock-slew flat-timing-1.2 check-macro-spacing check-upf clock-report \
+  check-views-1.2
 test-own-checks-1.2: test-check-slvt test-check-partitions test-check-clock-slew test-flat-timing-1.2 \
-  test-check-macro-spacing test-check-upf test-clock-report
+  test-check-macro-spacing test-check-upf test-clock-report test-check-views-1.2
 
 flat-timing-1.2: $(OWN)/hiz_top.spef
 	@mkdir -p $(OWN); status=0; start=$$(date +%s); \
