@@ -5,14 +5,18 @@
 # Every variable here is read in recipes alone, so the file can be included before BUILD is set.
 # The queue, cleared and reach tasks of slice.sby and the credit, buffer and ECO tasks of top.sby probe the
 # registers of the four-entry queue, which the release 1.2 queue does not have. queue.sby proves the slice's
-# facts on the one-entry queue in their place, and links.sby the links' credits and buffers.
+# facts on the one-entry queue in their place, and links.sby the links' credits and buffers. banks.sby proves
+# the leaf banks' write-skip (a skipped bank would be written with the word it holds, and the merge takes a
+# bank's read data only after an access to that bank) and fails without the refill rule or with one term of
+# a bank enable dropped.
 FORMAL_1_2 = $(BUILD)/formal-1.2
 FORMAL_1_2_JOBS = 2
 FORMAL_1_2_PROOFS = queue:queue queue:queue_reach slice:credit slice:merge slice:clearwait \
-  top:slicereset top:clamp top:reach gates:flags gates:merge
+  top:slicereset top:clamp top:reach gates:flags gates:merge banks:words banks:words_reach
 FORMAL_1_2_FAULTS = queue:queue_drop queue:queue_short slice:credit_drop slice:merge_drop slice:clearwait_drop \
   top:slicereset_drop top:clamp_drop gates:flags_drop gates:flags_drop_read \
-  gates:flags_drop_clear gates:merge_drop gates:merge_drop_merged
+  gates:flags_drop_clear gates:merge_drop gates:merge_drop_merged banks:words_refill_free banks:words_drop_write \
+  banks:words_drop_read
 
 # Give the proofs a copy of the proof files next to the release 1.2 RTL
 # The proof files read ../rtl, so the copy links rtl to the patched sources. The slice of release 1.2 clocks
