@@ -500,3 +500,28 @@ finding below has its fix or its reason to stay.
      - None in release 1.2, as in release 1.1. The integration notes say so
        and give the L as the GDS draws it.
      - Document Integration notes, section Outline and pins.
+   * - H12-5
+     - The top's mutant draw holds one leaf bank's enable high, so the bank
+       is written with every tile and read in idle cycles. No bench output
+       changes, and no proof showed that a write that skips a bank loses
+       no word, nor that a skipped bank's read data is never taken.
+     - minor
+     - None in the RTL. ``formal/banks.sby`` proves both under the link
+       rules, and fails without the refill rule and with a bank enable's
+       write or read term dropped. The mutant stays a survivor of the
+       sign-off's proof, which takes any inputs, and its row in
+       ``tb/pending`` is not a tool row.
+     - ``make formal-1.2`` and ``make test-formal-1.2`` (run
+       write_skip_proof_1), both in the release run.
+   * - H12-6
+     - A partition's timing views written with several corners loaded in
+       one session carry the slow corner's clock-to-output in every view,
+       which hides hold misses at the top; nothing checked that the views
+       of 1.2 differ by corner.
+     - minor
+     - None in the flow, which writes each corner's view in a session of
+       its own from an SDC without input drivers. ``make check-views-1.2``
+       fails a view whose clock-to-output does not grow from the fast
+       corner to the slow one.
+     - ``make check-views-1.2`` and ``make test-check-views-1.2`` in
+       ``make own-checks-1.2``.

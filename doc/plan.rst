@@ -603,7 +603,10 @@ cleared flags are clocked in groups of 32 by a gate that opens on reset,
 CLEAR, a read drop or a refill drop in the group, and its merge operands
 and merged tile through one gate per bank on the load enables that release
 1.1 gave them (patch 31). A tile writes back only the banks whose quads it
-changes (patch 32). Every new gate takes ``scan_en`` as its test enable. The
+changes (patch 32); under the link rules a skipped bank would be written
+with the word that it holds, and the merge takes a bank's read data only
+after an access to that bank (``make formal``, run write_skip_proof_1).
+Every new gate takes ``scan_en`` as its test enable. The
 top's own registers are not gated: their gates clocked them 70 ps behind the
 rest of the tree, which moved the mean arrival that the port budgets count
 from, and the query inputs then missed setup (run layout_1_2_1). Each gated
