@@ -71,3 +71,4 @@ hold_trim_1,a804f20,release 1.2 top final with the hold trim (47 of 103 buffers 
 signoff_release_8,a804f20,make signoff from a clean checkout under an empty environment (every step passed; two VDD bumps over a channel fed nothing; superseded),29.8,0.0,12.8,0,668,155689,38059
 signoff_release_9,f71a26a,make signoff from a clean checkout under an empty environment (release 1.2; every step passed; slice OPEN on DRC tool row; top OPEN on mutants DRC and levels),29.8,0.0,12.8,0,668,155689,38059
 write_skip_proof_1,2e24027,proofs of the leaf banks' write-skip under the link rules (make formal-1.2 banks.sby; 2 tasks pass and 3 fault tasks fail),,,,,,,
+drc_retry_1,f71a26a,the DRC tool rows of release 1.2 tried again on the layouts of signoff_release_9 (slice 14 and top 668 M4.S.2 markers as before),,,,,,,
