@@ -7,9 +7,10 @@ partitions already placed inside it. The top stays on VDD and keeps
 answering queries, and the slices sit on the switched supply VDD_SW, which
 your power manager may remove after a handshake.
 
-The notes describe release 1.2, built from commit f71a26a in its release run
-signoff_release_9 (``make signoff``), and each figure below comes from that
-run unless another run is named. Release 1.2 keeps the ports, their budgets
+The notes describe release 1.2, built from commit c8072c3 in its release run
+signoff_release_10 (``make signoff``). Its layouts and sign-off figures are
+those of the release run before it, signoff_release_9 (commit f71a26a), and
+each figure below comes from that run unless another run is named. Release 1.2 keeps the ports, their budgets
 and the power sequence of release 1.1, with narrower slices, a narrower
 outline and shorter scan chains in the slices. Release 1.1 can still be
 built and signed off with ``make signoff-1.1``.

@@ -73,3 +73,4 @@ signoff_release_9,f71a26a,make signoff from a clean checkout under an empty envi
 write_skip_proof_1,2e24027,proofs of the leaf banks' write-skip under the link rules (make formal-1.2 banks.sby; 2 tasks pass and 3 fault tasks fail),,,,,,,
 drc_retry_1,f71a26a,the DRC tool rows of release 1.2 tried again on the layouts of signoff_release_9 (slice 14 and top 668 M4.S.2 markers as before),,,,,,,
 flat_timing_4,f71a26a,delay calculation of one gate of the slice compare chain in func_on and func_off with the layout tool's joint-input delay (8 to 11 ps in func_on on the shared net; 6 to 28 ps and on other nets in func_off),,,,,,,
+signoff_release_10,c8072c3,make signoff from a clean checkout under an empty environment with every proof (release 1.2; every step of 23 passed; layouts of signoff_release_9; slice OPEN on DRC tool row; top OPEN on mutants DRC and levels),29.8,0.0,12.8,0,668,155689,38059

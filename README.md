@@ -16,7 +16,7 @@ slices, the M9 straps and the M8 bridges between the slices. The pictures of
 release 1.1 stay in `doc/images/` (`hiz_top_final.png`,
 `hiz_top_placed.png`, `hiz_top_eco.png`).
 
-**Release 1.2 is commit f71a26a. It is not signed off.** It is a new layout
+**Release 1.2 is commit c8072c3. It is not signed off.** It is a new layout
 of both levels from the RTL of release 1.1 with area and power recoveries,
 each traced to its cause (document Sebastopol-HZ design plan, section
 Release 1.2):
@@ -34,11 +34,14 @@ Release 1.2):
   L outline follows the narrower slices, with each power bump on a net whose
   straps lie under its pad.
 
-One `make signoff` from a clean checkout of f71a26a with an empty build
-folder and an empty environment (run `signoff_release_9`) built both levels
+One `make signoff` from a clean checkout of c8072c3 with an empty build
+folder and an empty environment (run `signoff_release_10`) built both levels
 to GDS, built and read back the hand-off, ran the sign-off command on each
-level and every own check, netlist simulation and bench of the release.
-Every one of its 22 steps passed. The slice ends SIGNOFF OPEN, open on DRC
+level, every own check, netlist simulation and bench of the release, and
+every proof of release 1.2 with its fault runs. Every one of its 23 steps
+passed. Its layouts are those of run `signoff_release_9` (commit f71a26a),
+whose release run had no proofs in it: the commits between add only checks
+and proofs. The slice ends SIGNOFF OPEN, open on DRC
 alone, on its `tool:` row (the sign-off flags the 24 nm gaps between a leaf
 bank's own pins and rails, which its default windows now meet; `make
 check-macro-spacing` finds no marker that the design adds). The top ends
@@ -56,7 +59,8 @@ Release 1.0 is commit 82c853c (run `signoff_release_4`).
 
 Each figure names the run behind it; `runs/runs.csv` is the run table and
 `runs/*.rst` holds a record of each run. The figures of release 1.2 come
-from run `signoff_release_9` on commit f71a26a, and those of release 1.1
+from run `signoff_release_10` on commit c8072c3 (equal to those of run
+`signoff_release_9`), and those of release 1.1
 from run `signoff_release_6` on commit a8d26a2 (its changed top). Every
 timing, power and drop figure rests on the typical-only models of the two
 memory macros (with a 10% derate) and on the specification's estimates of
@@ -89,7 +93,7 @@ their power, so it is an estimate.
 
 ## What is closed and what is open
 
-Closed in release 1.2 (run `signoff_release_9` unless another is named):
+Closed in release 1.2 (run `signoff_release_10` unless another is named):
 - the causes of the cells that the layout flow inserts and of the workload
   power of release 1.1, counted exactly to the final layouts (`make
   inserted-cells`, run `inserted_cells_1`; `make power-breakdown`, run
@@ -103,7 +107,12 @@ Closed in release 1.2 (run `signoff_release_9` unless another is named):
   `link_storage_1`, `make formal-links-1.2`);
 - the clock gates, with the monitors of `make bench-gating-1.2` (169 runs)
   and the miter proofs that the gated flags and merge registers load as
-  those of release 1.1 (`make formal`);
+  those of release 1.1 (`make formal`); the write-skip of the leaf banks,
+  proved under the link rules to lose no word and to take no stale read
+  data, and failing without the refill rule and with a bank enable's write
+  or read term dropped (`make formal`, run `write_skip_proof_1`); every
+  proof and fault task of release 1.2 now runs in the release run (`make
+  formal-release`);
 - the top's hold buffers at their causes: 3,319 against 7,695, of which
   2,602 on the port bits (5,015 with the release 1.1 scripts) and 107 on
   scan stitches (391), with each large class held to its goal by `make
@@ -114,7 +123,7 @@ Closed in release 1.2 (run `signoff_release_9` unless another is named):
 - both levels to GDS, the sign-off's goals of 1.2 (cells, registers, die,
   inserted cells, power), slack at every mode and corner, drop, clocks,
   electrical, equivalence, LVS and power at both levels;
-- the hand-off with its manifest, which names commit f71a26a, and its
+- the hand-off with its manifest, which names commit c8072c3, and its
   read-back (`make check-handoff`, 7 damaged copies), with the integration
   notes (document Integration notes) on release 1.2;
 - the bump map: every bump feeds its net's straps, and the flow stops on a
@@ -124,7 +133,9 @@ Closed in release 1.2 (run `signoff_release_9` unless another is named):
 - the four-state reset check, the scan shift through all 34 chains, the
   four-state power-down of the final netlists with the drain measured, the
   160-seed sweep, the longest drains (d = r+14), the UPF check and the
-  project's own layout checks with their fault cases, on release 1.2; the
+  project's own layout checks with their fault cases, on release 1.2, among
+  them `make check-views-1.2`, which fails a partition view whose
+  clock-to-output does not grow from the fast corner to the slow one; the
   flat timing check reads each arc from its table as the sign-off does,
   since the layout tool's default delay for inputs of a gate that switch
   together had read the slice's compare chain 184.8 ps short in `func_off`
@@ -139,18 +150,26 @@ Open:
   own rail. The narrower 1.2 slice's default windows now meet these gaps
   (14 markers), so the slice is OPEN where the 1.1 slice passed. `make
   check-macro-spacing` stands in and finds no marker that the design adds.
+  Tried again with the same sign-off, both rows gave the same markers (run
+  `drc_retry_1`).
 - Mutants of the 1.2 top: 25 of 30 caught against 26. Four survivors are
   those of release 1.1, proved equivalent at the ports by `make formal` of
   release 1.1. The fifth holds one leaf bank's enable high, so the bank is
   rewritten with its own word; only the monitor of `make
   bench-gating-1.2` sees it, and its binds cannot enter the sign-off's
-  flattened mutant build.
+  flattened mutant build. `make formal` proves that it changes no slice
+  output under the link rules and fails without the refill rule (run
+  `write_skip_proof_1`); the sign-off's proof takes any inputs, so, like
+  the other four, it is not a tool row.
 - Inputs of a gate that switch together are a delay that the sign-off's
   tables do not hold. The flat check prints the layout tool's reading of
   it as a note: -184.8 ps in `func_off` at the slow corner on the slice's
   compare chain, in a mode where the slices are unpowered, and within
   0.4 ps of the check's own reading in `func_on` (run `flat_timing_3`).
-  Why holding the slice reset brings that delay on was not found.
+  The tool adds 8 to 11 ps on one gate's arcs from its shared input net in
+  `func_on` too, and 24 to 28 ps, also on arcs from other nets, in
+  `func_off`, with no case value in the gate's cone (run `flat_timing_4`);
+  why the held slice reset makes it larger was not found.
 - The top's setup slack is +29.8 ps against +76.3 ps in release 1.1. The
   worst end is now the enable of a level-1 macro's read clock gate, a
   check that the macro gates bring in, with no hold buffer on its way.
@@ -160,7 +179,8 @@ Open:
   GDS draws the L (document Integration notes, section Outline and pins).
 - The release 1.2 scripts that replace release 1.1 scripts (the clock
   stages, the GNUmakefile, the top's make file, the flat timing target, the
-  bump map's writer) and the 1.2 proof harnesses repeat much of the scripts
+  bump map's writer) and the 1.2 proof harnesses (the write-skip proof's
+  among them) repeat much of the scripts
   that they stand beside, since the 1.1 files stay as released; the repeats
   were not factored out.
 - Kept from release 1.1: the power-message model has no level 2; the
@@ -205,7 +225,8 @@ case. Other targets:
 | `make place-slice`, `make views-slice` | the 1.2 slice through placement, or to GDS and its views |
 | `make place-top`, `make finish-top`, `make views-top` | the 1.2 top through placement, to GDS, or its views for the chip |
 | `make hold-eco-top` | the scripted ECO on the routed 1.2 top: hold buffers that setup needs back taken out, then the ends within 14 ps of hold padded |
-| `make signoff` | the release run of 1.2: both levels to GDS, the sign-off command on each, the project's own checks, the netlist simulations, the seed sweep, the longest drains and the hand-off |
+| `make signoff` | the release run of 1.2: both levels to GDS, the sign-off command on each, the project's own checks, the netlist simulations, the seed sweep, the longest drains, the hand-off and every proof |
+| `make formal`, `make test-formal`, `make formal-release` | the proofs of release 1.2 (queue, slice facts, clock gates, write-skip, links' storage), their fault runs, or both side by side |
 | `make signoff-1.1` | the release run of 1.1 (`make signoff` of the `Makefile`) |
 | `make handoff`, `make check-handoff` | the hand-off folder `build/1.2/handoff/` with its manifest, and its read-back |
 | `make check-upf`, `make timing-summary`, `make clock-report`, `make unit-sizes` | the power-intent check, worst endpoints, clock insertion and skew, cells by unit |
@@ -225,7 +246,7 @@ Results go to `build/`, which you may point at a cache folder.
 | `rtl/` | SystemVerilog of the slice, the top and the wrappers |
 | `eco/` | the release 1.1 change: patches of the RTL and the tests, and its design file |
 | `release/` | the source checksums of release 1.1, and the patches and scripts of release 1.2 |
-| `formal/` | proofs of the surviving mutants |
+| `formal/` | proofs of the surviving mutants, the slice's queue and facts, the clock gates, the write-skip and the links' storage |
 | `macros/` | behavioural models of the two memory macros |
 | `tb/` | the testbench and its reference model |
 | `tests/` | the project's own checks and their fault cases |
