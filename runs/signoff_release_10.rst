@@ -115,4 +115,6 @@ The top's setup loss against release 1.1 is the price of the macro clock
 gates: its worst end is the enable of a level-1 macro's read gate, as in
 run signoff_release_9.
 
-Not run in this run: ``make model`` and ``make signoff-1.1``.
+Not run in this run: ``make model`` and ``make signoff-1.1``. ``.ci/run``
+passed on a clean clone of 29eba35, the commit that records this run,
+under ``env -i`` with an empty ``HOME``: 12 of 12 steps in 790 s.
