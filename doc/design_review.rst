@@ -508,9 +508,9 @@ finding below has its fix or its reason to stay.
      - minor
      - None in the RTL. ``formal/banks.sby`` proves both under the link
        rules, and fails without the refill rule and with a bank enable's
-       write or read term dropped. The mutant stays a survivor of the
-       sign-off's proof, which takes any inputs, and its row in
-       ``tb/pending`` is not a tool row.
+       write or read term dropped. The sign-off's proof takes any inputs,
+       so it cannot set the mutant aside, and H12-7 gives the mutant a
+       test.
      - ``make formal-1.2`` and ``make test-formal-1.2`` (run
        write_skip_proof_1), both in the release run.
    * - H12-6
@@ -525,3 +525,20 @@ finding below has its fix or its reason to stay.
        corner to the slow one.
      - ``make check-views-1.2`` and ``make test-check-views-1.2`` in
        ``make own-checks-1.2``.
+   * - H12-7
+     - The bank-enable survivor of H12-5 has no test that the sign-off's
+       mutant build can run. The monitor of ``make bench-gating-1.2`` binds
+       into the slice and its bank wrapper, which that build flattens, so the
+       sign-off counted the mutant as a survivor (25 of 30 against 26).
+     - minor
+     - None in the RTL. An extra bench of the top runs six of the
+       testbench's tests with a watch bound into each macro model, which
+       stays a module in every build. A leaf bank must take no enabled
+       clock edge once the ports have been quiet for 32 cycles, and a
+       level-1 macro no read or write edge once queries have also been
+       quiet for 8. The sign-off runs it as ``[[extra_bench]]`` of the 1.2
+       top.
+     - ``make bench-bank-watch-1.2`` and ``make test-bench-bank-watch-1.2``
+       (both faults caught in all six runs); the sign-off's mutants of the
+       1.2 top, 26 of 30 caught with the bank-enable mutant failing every
+       watched run (run bank_watch_1).

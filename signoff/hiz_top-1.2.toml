@@ -123,3 +123,18 @@ max = 11600
 [[goal]]
 figure = "power_mw"
 max = 215
+
+# Idle macro watch
+# The testbench's own tests, with every leaf bank and level-1 macro failing on an enabled clock edge while the
+# block is idle. Only tests with idle windows of both kinds are listed (make bench-bank-watch-1.2 counts them).
+[[extra_bench]]
+top = "hiz_bank_watch_tb"
+files = ["tb/hiz_model.sv", "tb/hiz_tb.sv", "tests/bench/hiz_bank_watch_tb.sv"]
+plusargs = [
+  "+watch=idle +test=latency",
+  "+watch=idle +test=sameaddr",
+  "+watch=idle +test=clear",
+  "+watch=idle +test=query",
+  "+watch=idle +test=inphase",
+  "+watch=idle +test=power"
+]
