@@ -45,10 +45,10 @@ drc_retry_1,40646f1,signoff drc alone on both levels (version 1.6d),,,,,640,,
 signoff_release_4,82c853c,make signoff from a clean checkout (top),76.3,0.0,10.6,0,0,,42196
 bench_seeds_1,82c853c,testbench seed sweep on the RTL (160 runs; mixed seed 16 fails),,,,,,,
 bench_seeds_2,6999890,testbench seed sweep with the exact drain bound (14 of 160 fail on 1.0 and on 1.1),,,,,,,
-eco_drain_1,844e9d1,drain ECO on the routed 1.0 top and its sign-off in parts (2 cells added, 9 nets rerouted),76.3,0.0,10.6,0,,,42198
+eco_drain_1,844e9d1,"drain ECO on the routed 1.0 top and its sign-off in parts (2 cells added, 9 nets rerouted)",76.3,0.0,10.6,0,,,42198
 mutant_survivors_2,35e8015,proofs of the surviving mutants (make formal),,,,,,,
 signoff_release_5,1f22f78,make signoff from a clean checkout (changed top of release 1.1),76.3,0.0,10.6,0,640,,42198
-eco_drain_2,2c4598a,drain ECO second build on the routed 1.0 top and its sign-off in parts (7 cells added, 26 nets rerouted),76.3,0.0,12.1,0,,,
+eco_drain_2,2c4598a,"drain ECO second build on the routed 1.0 top and its sign-off in parts (7 cells added, 26 nets rerouted)",76.3,0.0,12.1,0,,,
 signoff_release_6,a8d26a2,make signoff from a clean checkout (changed top of release 1.1 second build),76.3,0.0,12.1,0,640,,42203
 power_breakdown_1,4f1b93a,workload power by rail unit and kind from the sign-off of signoff_release_6 (make power-breakdown),,,,,,,
 inserted_cells_1,185ee01,census of the cells added after synthesis on the release 1.1 layouts of signoff_release_6,,,,,,,42196
@@ -74,3 +74,4 @@ write_skip_proof_1,2e24027,proofs of the leaf banks' write-skip under the link r
 drc_retry_1,f71a26a,the DRC tool rows of release 1.2 tried again on the layouts of signoff_release_9 (slice 14 and top 668 M4.S.2 markers as before),,,,,,,
 flat_timing_4,f71a26a,delay calculation of one gate of the slice compare chain in func_on and func_off with the layout tool's joint-input delay (8 to 11 ps in func_on on the shared net; 6 to 28 ps and on other nets in func_off),,,,,,,
 signoff_release_10,c8072c3,make signoff from a clean checkout under an empty environment with every proof (release 1.2; every step of 23 passed; layouts of signoff_release_9; slice OPEN on DRC tool row; top OPEN on mutants DRC and levels),29.8,0.0,12.8,0,668,155689,38059
+bank_watch_1,c5bf370,idle macro watch of the 1.2 top as an extra sign-off bench (mutants 26 of 30 and 20 of 20; watch 6 runs pass and 12 of 12 faults caught; gatesim 24 of 24),,,,,,,
