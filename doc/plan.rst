@@ -606,6 +606,9 @@ and merged tile through one gate per bank on the load enables that release
 changes (patch 32); under the link rules a skipped bank would be written
 with the word that it holds, and the merge takes a bank's read data only
 after an access to that bank (``make formal``, run write_skip_proof_1).
+The sign-off also runs an extra bench that fails any leaf bank or level-1
+macro clocked with its enable high while the block is idle (run
+bank_watch_1).
 Every new gate takes ``scan_en`` as its test enable. The
 top's own registers are not gated: their gates clocked them 70 ps behind the
 rest of the tree, which moved the mean arrival that the port budgets count
@@ -663,7 +666,7 @@ the top's sign-off setup rose from +12.3 to +29.8 ps (run hold_trim_1).
      - 205.8 mW (45.7 and 160.2)
 
 The figures of release 1.2 are those of run signoff_release_9, which run
-signoff_release_10 repeated on the release commit, and those of
+signoff_release_11 repeated on the release commit, and those of
 release 1.1 of run signoff_release_6. The macros take 140.2 mW of the
 205.8 mW: 77.8 mW by their models, 4.7 mW of leakage and 62.4 mW of
 estimates, against 181.7 mW in release 1.1. The rest of the saving comes

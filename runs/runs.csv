@@ -75,3 +75,4 @@ drc_retry_1,f71a26a,the DRC tool rows of release 1.2 tried again on the layouts 
 flat_timing_4,f71a26a,delay calculation of one gate of the slice compare chain in func_on and func_off with the layout tool's joint-input delay (8 to 11 ps in func_on on the shared net; 6 to 28 ps and on other nets in func_off),,,,,,,
 signoff_release_10,c8072c3,make signoff from a clean checkout under an empty environment with every proof (release 1.2; every step of 23 passed; layouts of signoff_release_9; slice OPEN on DRC tool row; top OPEN on mutants DRC and levels),29.8,0.0,12.8,0,668,155689,38059
 bank_watch_1,c5bf370,idle macro watch of the 1.2 top as an extra sign-off bench (mutants 26 of 30 and 20 of 20; watch 6 runs pass and 12 of 12 faults caught; gatesim 24 of 24),,,,,,,
+signoff_release_11,c5bf370,make signoff from a clean checkout under an empty environment with every proof and the idle macro watch (release 1.2; every step of 25 passed; layouts of signoff_release_9; slice OPEN on DRC tool row; top OPEN on DRC tool row and levels; top mutants 26 of 30),29.8,0.0,12.8,0,668,155689,38059
