@@ -164,8 +164,12 @@ Open:
   0.4 ps of the check's own reading in `func_on` (run `flat_timing_3`).
   The tool adds 8 to 11 ps on one gate's arcs from its shared input net in
   `func_on` too, and 24 to 28 ps, also on arcs from other nets, in
-  `func_off`, with no case value in the gate's cone (run `flat_timing_4`);
-  why the held slice reset makes it larger was not found.
+  `func_off`, with no case value in the gate's cone (run `flat_timing_4`).
+  The slice's own held reset gives the whole reading, yet it reaches the
+  chain neither through logic nor through the 20 registers that it resets
+  and that feed the chain (run `flat_timing_5`, `make
+  probe-joint-inputs`); why the tool then treats the inputs as switching
+  together was not found.
 - The sign-off's `--release` bars count the locked testbench alone, which
   catches 25 of the top's 30 mutants (83.3%, against 85%): the bank enable
   held high shows at no output of it. No `--release` run was made, since
