@@ -497,9 +497,14 @@ finding below has its fix or its reason to stay.
        blocked over it, so a tool that reads the abstract alone sees the
        notch as taken.
      - minor
-     - None in release 1.2, as in release 1.1. The integration notes say so
-       and give the L as the GDS draws it.
-     - Document Integration notes, section Outline and pins.
+     - The top's views step redraws each obstruction over the bounding box
+       as the two rectangles of the L that the final DEF gives as its die
+       area, so every layer is free over the notch. The read-back of the
+       hand-off fails an obstruction outside the GDS's die boundary. The
+       macro's size stays the bounding box, as LEF requires.
+     - ``make check-handoff`` and ``make test-check-handoff`` (case
+       notch, M3 blocked over the notch again, 38,922.1 um2 outside);
+       document Integration notes, section Outline and pins.
    * - H12-5
      - The top's mutant draw holds one leaf bank's enable high, so the bank
        is written with every tile and read in idle cycles. No bench output

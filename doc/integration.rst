@@ -89,10 +89,13 @@ south edge. The north edge, the east edge and the two notch edges have no
 pins, so you can abut the color cache there. The top routes on M1 to M7 and
 the slices on M1 to M6. M8 and M9 carry the power grid and its bumps.
 
-Note that a LEF abstract is a rectangle. The top's LEF gives the bounding
-box of the L as its size and blocks every layer over the whole box, the
-notch included, so a tool that reads the abstract alone sees the notch as
-taken. The GDS draws the L as its boundary shape, on layer 235/0.
+The top's LEF gives the bounding box of the L as its size, since a LEF
+macro's size is a rectangle, and blocks each layer over the L alone, in
+two rectangles a layer, so the notch is free on every layer. The kit's
+technology LEF has no overlap layer to describe the L, so a tool that
+judges macro overlap by the size alone still sees the notch as taken.
+The GDS draws the L as its boundary shape, on layer 235/0, and ``make
+check-handoff`` fails an obstruction that reaches outside it.
 
 The final layout of run signoff_release_9 has 1,215 signal pins (the LEF of
 its hand-off, read back):

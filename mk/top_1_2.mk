@@ -106,15 +106,17 @@ picture-top: place-top
 	  PICTURE_WIDTH=640 $(VIEWER) -gui $(call top_script,picture.tcl)
 
 # Views of the top for the chip, each corner in a session of its own
+# The abstract then blocks the L alone, so that the notch stays free in a tool that reads only the LEF.
 TOP_VIEW_LIBS_slow = $(LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz_slice/views/hiz_slice_slow.lib
 TOP_VIEW_LIBS_typical = $(TYPICAL_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz_slice/views/hiz_slice_typical.lib
 TOP_VIEW_LIBS_fast = $(FAST_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/hiz_slice/views/hiz_slice_fast.lib
 views-top: finish-top
 	$(call stage,$(TOP)/views.stamp,$(TOP)/final.odb $(TOP_SDC_FILES) $(call top_script,views.tcl) flow/lib/views.tcl \
-	  $(BUILD)/hiz_slice/views/hiz_slice_typical.lib, \
+	  $(BUILD)/hiz_slice/views/hiz_slice_typical.lib $(TOP)/final.def scripts/lef_outline.py, \
 	  $(foreach corner,slow typical fast,env $(TOP_ENV) ODB_FILE=$(TOP)/final.odb CORNER=$(corner) \
 	    CORNER_LIB_FILES="$(TOP_VIEW_LIBS_$(corner))" VIEWS_SDC=constraints/hiz_top/views.sdc \
-	    $(PNR_RUN) $(call top_script,views.tcl) > $(TOP)/views_$(corner).log 2>&1 &&) true)
+	    $(PNR_RUN) $(call top_script,views.tcl) > $(TOP)/views_$(corner).log 2>&1 &&) \
+	  python3 scripts/lef_outline.py $(TOP)/final.def $(TOP)/views/hiz_top.lef)
 
 picture-top-final: finish-top
 	mkdir -p doc/images

@@ -129,7 +129,7 @@ Closed in release 1.2 (run `signoff_release_11` unless another is named):
   inserted cells, power), slack at every mode and corner, drop, clocks,
   electrical, equivalence, LVS and power at both levels;
 - the hand-off with its manifest, which names commit c5bf370, and its
-  read-back (`make check-handoff`, 7 damaged copies), with the integration
+  read-back (`make check-handoff`, 8 damaged copies), with the integration
   notes (document Integration notes) on release 1.2;
 - the bump map: every bump feeds its net's straps, and the flow stops on a
   bump that feeds nothing (`make test-bumps-top`); two power bumps over the
@@ -178,9 +178,11 @@ Open:
   worst end is now the enable of a level-1 macro's read clock gate, a
   check that the macro gates bring in, with no hold buffer on its way.
   The flat setup slack is +21.4 ps against +24.2 ps.
-- The top's LEF abstract is a rectangle: it gives the L's bounding box and
-  blocks every layer over it, the notch included, as in release 1.1. The
-  GDS draws the L (document Integration notes, section Outline and pins).
+- The top's LEF abstract blocks its layers over the L alone, but its size
+  is the L's bounding box, since a LEF macro's size is a rectangle, and
+  the kit's technology LEF has no overlap layer to describe the L. A tool
+  that judges macro overlap by the size alone still sees the notch as
+  taken (document Integration notes, section Outline and pins).
 - The release 1.2 scripts that replace release 1.1 scripts (the clock
   stages, the GNUmakefile, the top's make file, the flat timing target, the
   bump map's writer) and the 1.2 proof harnesses (the write-skip proof's
