@@ -7,8 +7,8 @@ partitions already placed inside it. The top stays on VDD and keeps
 answering queries, and the slices sit on the switched supply VDD_SW, which
 your power manager may remove after a handshake.
 
-The notes describe release 1.2, built from commit c5bf370 in its release run
-signoff_release_11 (``make signoff``). Its layouts and sign-off figures are
+The notes describe release 1.2, built from commit 582e663 in its release run
+signoff_release_12 (``make signoff``). Its layouts and sign-off figures are
 those of the release run before it, signoff_release_9 (commit f71a26a), and
 each figure below comes from that run unless another run is named. Release 1.2 keeps the ports, their budgets
 and the power sequence of release 1.1, with narrower slices, a narrower
@@ -654,7 +654,7 @@ macro with and without the design's shapes, and it finds no marker that
 the design adds at either level.
 
 The top's sign-off is also open on its levels, because the slice's verdict
-is open. Its mutant score passes in run signoff_release_11 (26 of 30
+is open. Its mutant score passes in run signoff_release_12 (26 of 30
 caught) with an extra bench that watches the memory macros for activity
 while the block is idle. The locked testbench alone catches 25, which is
 what the sign-off's release bars count.

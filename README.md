@@ -16,7 +16,7 @@ slices, the M9 straps and the M8 bridges between the slices. The pictures of
 release 1.1 stay in `doc/images/` (`hiz_top_final.png`,
 `hiz_top_placed.png`, `hiz_top_eco.png`).
 
-**Release 1.2 is commit c5bf370. It is not signed off.** It is a new layout
+**Release 1.2 is commit 582e663. It is not signed off.** It is a new layout
 of both levels from the RTL of release 1.1 with area and power recoveries,
 each traced to its cause (document Sebastopol-HZ design plan, section
 Release 1.2):
@@ -34,13 +34,14 @@ Release 1.2):
   L outline follows the narrower slices, with each power bump on a net whose
   straps lie under its pad.
 
-One `make signoff` from a clean checkout of c5bf370 with an empty build
-folder and an empty environment (run `signoff_release_11`) built both levels
+One `make signoff` from a clean checkout of 582e663 with an empty build
+folder and an empty environment (run `signoff_release_12`) built both levels
 to GDS, built and read back the hand-off, ran the sign-off command on each
 level, every own check, netlist simulation and bench of the release, and
 every proof of release 1.2 with its fault runs. Every one of its 25 steps
 passed. Its layouts are those of run `signoff_release_9` (commit f71a26a):
-the commits since add only checks, proofs and tests. The slice ends
+the commits since add checks, proofs and tests, and block the top's LEF
+abstract over the L alone (run `signoff_release_12`). The slice ends
 SIGNOFF OPEN, open on DRC alone, on its `tool:` row (the sign-off flags
 the 24 nm gaps between a leaf bank's own pins and rails, which its default
 windows now meet; `make check-macro-spacing` finds no marker that the
@@ -57,7 +58,7 @@ Release 1.0 is commit 82c853c (run `signoff_release_4`).
 
 Each figure names the run behind it; `runs/runs.csv` is the run table and
 `runs/*.rst` holds a record of each run. The figures of release 1.2 come
-from run `signoff_release_11` on commit c5bf370 (equal to those of run
+from run `signoff_release_12` on commit 582e663 (equal to those of run
 `signoff_release_9` apart from the top's mutants), and those of release 1.1
 from run `signoff_release_6` on commit a8d26a2 (its changed top). Every
 timing, power and drop figure rests on the typical-only models of the two
@@ -91,7 +92,7 @@ their power, so it is an estimate.
 
 ## What is closed and what is open
 
-Closed in release 1.2 (run `signoff_release_11` unless another is named):
+Closed in release 1.2 (run `signoff_release_12` unless another is named):
 - the causes of the cells that the layout flow inserts and of the workload
   power of release 1.1, counted exactly to the final layouts (`make
   inserted-cells`, run `inserted_cells_1`; `make power-breakdown`, run
@@ -128,7 +129,7 @@ Closed in release 1.2 (run `signoff_release_11` unless another is named):
 - both levels to GDS, the sign-off's goals of 1.2 (cells, registers, die,
   inserted cells, power), slack at every mode and corner, drop, clocks,
   electrical, equivalence, LVS and power at both levels;
-- the hand-off with its manifest, which names commit c5bf370, and its
+- the hand-off with its manifest, which names commit 582e663, and its
   read-back (`make check-handoff`, 8 damaged copies), with the integration
   notes (document Integration notes) on release 1.2;
 - the bump map: every bump feeds its net's straps, and the flow stops on a
