@@ -499,12 +499,14 @@ finding below has its fix or its reason to stay.
      - minor
      - The top's views step redraws each obstruction over the bounding box
        as the two rectangles of the L that the final DEF gives as its die
-       area, so every layer is free over the notch. The read-back of the
-       hand-off fails an obstruction outside the GDS's die boundary. The
-       macro's size stays the bounding box, as LEF requires.
-     - ``make check-handoff`` and ``make test-check-handoff`` (case
-       notch, M3 blocked over the notch again, 38,922.1 um2 outside);
-       document Integration notes, section Outline and pins.
+       area, so every layer is free over the notch. ``make
+       check-outline-1.2`` fails an obstruction of the hand-off's abstract
+       outside its GDS's die boundary. The macro's size stays the bounding
+       box, as LEF requires.
+     - ``make check-outline-1.2`` and ``make test-check-outline-1.2`` (M3
+       blocked over the notch again, 38,922.1 um2 outside, run
+       outline_check_1); document Integration notes, section Outline and
+       pins.
    * - H12-5
      - The top's mutant draw holds one leaf bank's enable high, so the bank
        is written with every tile and read in idle cycles. No bench output

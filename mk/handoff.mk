@@ -74,7 +74,7 @@ check-handoff: handoff
 
 # Damage copies of the hand-off, one fault each; the check must fail on each and pass the undamaged copy
 HANDOFF_FAULTS := "missing from LEF" "missing from Liberty" "matches nothing" "net not in the netlist" \
-  "sha256" "Liberty corner" "hiz_top.gds layout" "outside the die boundary"
+  "sha256" "Liberty corner" "hiz_top.gds layout"
 test-check-handoff: handoff
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "test: handoff_faults"

@@ -13,6 +13,16 @@ passed::
   signoff: every step passed
   exit 0
 
+This run is not the release of 1.2. Commit 582e663 had also changed three
+files that the release 1.1 build reads and that ``release/1.1/sources.sha256``
+holds to their checksums (``mk/handoff.mk``, ``scripts/check_handoff.py``
+and ``tests/cases/handoff_faults.py``), and ``.ci/run`` on a clean clone
+of bbd4962, the commit that recorded this run, failed its step
+``check-sources-1.1`` (11 of 12 steps passed, 798 s). The three files
+were restored to their release 1.1 contents, and the outline check moved
+to files of its own (run outline_check_1). Release 1.2 stays commit
+c5bf370 (run signoff_release_11).
+
 Verdicts::
 
   SIGNOFF OPEN hiz_slice-1.2 (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -28,9 +38,9 @@ layer of the top's abstract over the L alone::
   handoff: PASS, 25 views and the manifest agree, 13 s
   handoff-faults: PASS, the check failed on each of 8 damaged copies and passed the undamaged one
 
-The new damaged copy blocks M3 over the whole bounding box again, and the
-read-back finds 38,922.1 um2 of it outside the die boundary, the notch's
-area. The RTL, the flow up to the views, and the constraints are those of
+The new damaged copy blocked M3 over the whole bounding box again, and the
+read-back of that commit found 38,922.1 um2 of it outside the die
+boundary, the notch's area. The RTL, the flow up to the views, and the constraints are those of
 c8072c3. The final DEFs of both levels are byte-equal to those of runs
 signoff_release_9 to signoff_release_11, and KLayout's layout comparison
 finds the GDS files identical to those of run signoff_release_11. Every

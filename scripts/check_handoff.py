@@ -16,7 +16,6 @@ MODES = ("func_on", "func_off", "scan_shift")
 MANIFEST = "MANIFEST"
 MANIFEST_HEADER = ["file", "bytes", "sha256", "source", "commit"]
 FAULTS_SHOWN = 10
-OUTLINE_LAYER = (235, 0)
 
 faults = 0
 
@@ -731,27 +730,14 @@ def check_sdc(path, level, netlist):
 GDS_ELEMENTS = {0x0800, 0x0900, 0x0A00, 0x0B00, 0x0C00, 0x1500, 0x2D00}
 
 
-def gds_real(data):
-    """Decode an eight-byte GDSII real (excess-64, base 16)."""
-    sign = -1 if data[0] & 0x80 else 1
-    exponent = (data[0] & 0x7F) - 64
-    mantissa = int.from_bytes(data[1:8], "big") / float(1 << 56)
-    return sign * mantissa * 16.0 ** exponent
-
-
-def read_gds(path, outline_structure=None):
-    """Return {structure: (element count, {referenced structure: count})} and the outline polygons in microns.
-
-    The outline polygons are the boundaries on OUTLINE_LAYER inside outline_structure."""
+def read_gds(path):
+    """Return {structure: (element count, {referenced structure: count})}."""
     with open(path, "rb") as source:
         data = source.read()
     structures = {}
-    outlines = []
     current = None
     elements = 0
     references = {}
-    micron = None
-    boundary = None
     position = 0
     unpack = struct.unpack_from
     end = len(data)
@@ -761,9 +747,7 @@ def read_gds(path, outline_structure=None):
             if record == 0 and length == 0:
                 break
             raise ValueError(f"record of {length} bytes at byte {position}")
-        if record == 0x0305:
-            micron = 1e-6 / gds_real(data[position + 12:position + 20])
-        elif record == 0x0606:
+        if record == 0x0606:
             current = data[position + 4:position + length].rstrip(b"\0").decode()
             elements = 0
             references = {}
@@ -772,28 +756,13 @@ def read_gds(path, outline_structure=None):
             current = None
         elif record in GDS_ELEMENTS:
             elements += 1
-            if record == 0x0800 and current == outline_structure:
-                boundary = {}
-        elif boundary is not None and record in (0x0D02, 0x0E02):
-            boundary[record] = unpack(">h", data, position + 4)[0]
-        elif boundary is not None and record == 0x1003:
-            count = (length - 4) // 8
-            values = unpack(f">{2 * count}i", data, position + 4)
-            boundary["xy"] = list(zip(values[0::2], values[1::2]))
-        elif record == 0x1100 and boundary is not None:
-            if (boundary.get(0x0D02), boundary.get(0x0E02)) == OUTLINE_LAYER and micron:
-                corners = [(x / micron, y / micron) for x, y in boundary.get("xy", [])]
-                if len(corners) > 1 and corners[0] == corners[-1]:
-                    corners = corners[:-1]
-                outlines.append(corners)
-            boundary = None
         elif record == 0x1206:
             name = data[position + 4:position + length].rstrip(b"\0").decode()
             references[name] = references.get(name, 0) + 1
         elif record == 0x0400:
             break
         position += length
-    return structures, outlines
+    return structures
 
 
 def top_structures(structures):
@@ -807,7 +776,7 @@ def check_gds(folder):
         path = os.path.join(folder, f"{level}.gds")
         started = time.time()
         try:
-            layouts[level], outlines = read_gds(path, level)
+            layouts[level] = read_gds(path)
         except (OSError, ValueError, UnicodeDecodeError) as error:
             fault(f"{level}.gds unparsed: {error}")
             return
@@ -819,8 +788,6 @@ def check_gds(folder):
         if tops != [level]:
             fault(f"{level}.gds layout: its top structure is {' '.join(tops) or 'missing'}, not {level}")
         report(f"{level}.gds layout: empty structure", empty)
-        if level == TOP:
-            check_outline(folder, outlines)
     top_layout = layouts[TOP]
     slice_layout = layouts[SLICE]
     uses = top_layout.get(TOP, (0, {}))[1].get(SLICE, 0)
@@ -834,85 +801,6 @@ def check_gds(folder):
     if merged != alone:
         fault(f"{TOP}.gds layout: the {SLICE} slice cell ({merged[0]} elements, {len(merged[1])} cells placed) "
               f"differs from {SLICE}.gds ({alone[0]} elements, {len(alone[1])} cells placed)")
-
-
-# Abstract obstructions against the die outline
-
-def inside(point, corners):
-    """Ray-cast test of a point against a polygon."""
-    x, y = point
-    hit = False
-    for (x0, y0), (x1, y1) in zip(corners, corners[1:] + corners[:1]):
-        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
-            hit = not hit
-    return hit
-
-
-def area_outside(rect, corners):
-    """Area of a rectangle outside a rectilinear polygon, summed over the grid of both shapes' coordinates."""
-    x0, y0, x1, y1 = rect
-    xs = sorted({x for x, _ in corners if x0 < x < x1} | {x0, x1})
-    ys = sorted({y for _, y in corners if y0 < y < y1} | {y0, y1})
-    outside = 0.0
-    for left, right in zip(xs, xs[1:]):
-        for bottom, top in zip(ys, ys[1:]):
-            if not inside(((left + right) / 2, (bottom + top) / 2), corners):
-                outside += (right - left) * (top - bottom)
-    return outside
-
-
-def lef_obstructions(path, level):
-    """Return the macro's SIZE and {layer: [rectangles]} of its OBS section."""
-    size = None
-    layers = {}
-    layer = None
-    section = None
-    with open(path) as source:
-        for line in source:
-            words = line.split("#", 1)[0].split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                section = "macro" if words[1:2] == [level] else None
-            elif section and words[0] == "SIZE" and len(words) >= 4:
-                size = (float(words[1]), float(words[3]))
-            elif section and words[0] == "OBS":
-                section = "obs"
-            elif section == "obs" and words[0] == "LAYER":
-                layer = words[1]
-                layers.setdefault(layer, [])
-            elif section == "obs" and words[0] == "RECT" and layer:
-                layers[layer].append(tuple(float(word) for word in words[1:5]))
-            elif section == "obs" and words == ["END"]:
-                section = "macro"
-    return size, layers
-
-
-def check_outline(folder, outlines):
-    if len(outlines) != 1:
-        fault(f"{TOP}.gds outline: {len(outlines)} boundaries on layer {OUTLINE_LAYER[0]}/{OUTLINE_LAYER[1]} "
-              f"in {TOP}, not one")
-        return
-    corners = outlines[0]
-    xs = [x for x, _ in corners]
-    ys = [y for _, y in corners]
-    try:
-        size, layers = lef_obstructions(os.path.join(folder, f"{TOP}.lef"), TOP)
-    except (OSError, ValueError, IndexError) as error:
-        fault(f"{TOP}.lef obstructions unparsed: {error}")
-        return
-    box = (max(xs) - min(xs), max(ys) - min(ys))
-    if size is None or any(abs(a - b) > 0.001 for a, b in zip(size, box)):
-        fault(f"{TOP}.lef outline: SIZE {size} is not the bounding box {box[0]:.3f} by {box[1]:.3f} of {TOP}.gds")
-    if not layers:
-        fault(f"{TOP}.lef obstructions: the abstract has no OBS layer")
-        return
-    outside = {layer: sum(area_outside(rect, corners) for rect in rects) for layer, rects in layers.items()}
-    report(f"{TOP}.lef obstructions: outside the die boundary of {TOP}.gds, um2 by layer",
-           [f"{layer} {area:.1f}" for layer, area in sorted(outside.items()) if area > 0.001])
-    say(f"{TOP}.lef: {len(layers)} obstruction layers, none outside the {len(corners)}-corner die boundary "
-        f"of {TOP}.gds" if all(area <= 0.001 for area in outside.values()) else
-        f"{TOP}.lef: {len(layers)} obstruction layers checked against the {len(corners)}-corner die boundary")
 
 
 # Manifest

@@ -147,19 +147,6 @@ def empty_slice_cell(folder):
     return name, f"dropped {dropped} elements of the hiz_slice cell from {name}"
 
 
-def block_notch(folder):
-    """Give one obstruction layer of the top's abstract its bounding box again, over the notch."""
-    name = "hiz_top.lef"
-    text = read_text(os.path.join(folder, name))
-    size = re.search(r"\n  SIZE (\S+) BY (\S+) ;", text)
-    assert size, f"no SIZE in {name}"
-    damaged, count = re.subn(r"(\n    LAYER M3 ;\n)(     RECT [^\n]*\n)+",
-                             rf"\g<1>     RECT  0 0 {size.group(1)} {size.group(2)} ;\n", text, count=1)
-    assert count == 1, f"no M3 obstruction in {name}"
-    replace_file(os.path.join(folder, name), damaged)
-    return name, f"blocked M3 over the bounding box of {name}, notch included"
-
-
 # Each case: damage, the fault that it must raise, and the faults that it may raise beside it
 CASES = [
     ("lef_pin", remove_lef_pin,
@@ -183,9 +170,6 @@ CASES = [
     ("slice_cell", empty_slice_cell,
      r"hiz_top\.gds layout: the hiz_slice slice cell \(0 elements",
      r"hiz_top\.gds layout: "),
-    ("notch", block_notch,
-     r"hiz_top\.lef obstructions: outside the die boundary of hiz_top\.gds, um2 by layer: M3 38922\.1",
-     r"hiz_top\.lef obstructions: outside the die boundary of hiz_top\.gds, um2 by layer: M3 "),
 ]
 
 
