@@ -7,8 +7,8 @@ partitions already placed inside it. The top stays on VDD and keeps
 answering queries, and the slices sit on the switched supply VDD_SW, which
 your power manager may remove after a handshake.
 
-The notes describe release 1.2, built from commit c5bf370 in its release run
-signoff_release_11 (``make signoff``). Its layouts and sign-off figures are
+The notes describe release 1.2, built from commit a4d871a in its release run
+signoff_release_13 (``make signoff``). Its layouts and sign-off figures are
 those of the release run before it, signoff_release_9 (commit f71a26a), and
 each figure below comes from that run unless another run is named. Release 1.2 keeps the ports, their budgets
 and the power sequence of release 1.1, with narrower slices, a narrower
@@ -90,10 +90,9 @@ pins, so you can abut the color cache there. The top routes on M1 to M7 and
 the slices on M1 to M6. M8 and M9 carry the power grid and its bumps.
 
 The top's LEF gives the bounding box of the L as its size, since a LEF
-macro's size is a rectangle. The hand-off of release 1.2 blocks every
-layer over that whole box, the notch included. Built from later commits,
-it blocks each layer over the L alone, in two rectangles a layer, so the
-notch is free on every layer (run outline_check_1). The kit's
+macro's size is a rectangle, and blocks each layer over the L alone, in
+two rectangles a layer, so the notch is free on every layer (run
+outline_check_1). The kit's
 technology LEF has no overlap layer to describe the L, so a tool that
 judges macro overlap by the size alone still sees the notch as taken.
 The GDS draws the L as its boundary shape, on layer 235/0, and ``make
@@ -656,7 +655,7 @@ macro with and without the design's shapes, and it finds no marker that
 the design adds at either level.
 
 The top's sign-off is also open on its levels, because the slice's verdict
-is open. Its mutant score passes in run signoff_release_11 (26 of 30
+is open. Its mutant score passes in run signoff_release_13 (26 of 30
 caught) with an extra bench that watches the memory macros for activity
 while the block is idle. The locked testbench alone catches 25, which is
 what the sign-off's release bars count.

@@ -666,7 +666,7 @@ the top's sign-off setup rose from +12.3 to +29.8 ps (run hold_trim_1).
      - 205.8 mW (45.7 and 160.2)
 
 The figures of release 1.2 are those of run signoff_release_9, which run
-signoff_release_11 repeated on the release commit, and those of
+signoff_release_13 repeated on the release commit, and those of
 release 1.1 of run signoff_release_6. The macros take 140.2 mW of the
 205.8 mW: 77.8 mW by their models, 4.7 mW of leakage and 62.4 mW of
 estimates, against 181.7 mW in release 1.1. The rest of the saving comes

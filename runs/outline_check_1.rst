@@ -35,8 +35,6 @@ OpenROAD reads the new abstract with 40 obstruction boxes, two a layer.
 What was not run
 ----------------
 
-No release run has been made on a commit that keeps the release 1.1
-sources and has this change, so the hand-off of release 1.2 (commit
-c5bf370) still blocks the bounding box. The macro's size stays the
-bounding box, as LEF requires, and the kit's technology LEF has no overlap
-layer to describe the L.
+The release run of this change is run signoff_release_13. The macro's
+size stays the bounding box, as LEF requires, and the kit's technology
+LEF has no overlap layer to describe the L.

@@ -16,7 +16,7 @@ slices, the M9 straps and the M8 bridges between the slices. The pictures of
 release 1.1 stay in `doc/images/` (`hiz_top_final.png`,
 `hiz_top_placed.png`, `hiz_top_eco.png`).
 
-**Release 1.2 is commit c5bf370. It is not signed off.** It is a new layout
+**Release 1.2 is commit a4d871a. It is not signed off.** It is a new layout
 of both levels from the RTL of release 1.1 with area and power recoveries,
 each traced to its cause (document Sebastopol-HZ design plan, section
 Release 1.2):
@@ -34,13 +34,14 @@ Release 1.2):
   L outline follows the narrower slices, with each power bump on a net whose
   straps lie under its pad.
 
-One `make signoff` from a clean checkout of c5bf370 with an empty build
-folder and an empty environment (run `signoff_release_11`) built both levels
+One `make signoff` from a clean checkout of a4d871a with an empty build
+folder and an empty environment (run `signoff_release_13`) built both levels
 to GDS, built and read back the hand-off, ran the sign-off command on each
 level, every own check, netlist simulation and bench of the release, and
-every proof of release 1.2 with its fault runs. Every one of its 25 steps
+every proof of release 1.2 with its fault runs. Every one of its 27 steps
 passed. Its layouts are those of run `signoff_release_9` (commit f71a26a):
-the commits since add only checks, proofs and tests. The slice ends
+the commits since add checks, proofs and tests, and block the top's LEF
+abstract over the L alone. The slice ends
 SIGNOFF OPEN, open on DRC alone, on its `tool:` row (the sign-off flags
 the 24 nm gaps between a leaf bank's own pins and rails, which its default
 windows now meet; `make check-macro-spacing` finds no marker that the
@@ -49,14 +50,12 @@ gaps at the level-1 macros) and levels (the slice's OPEN verdict). Only
 SIGNOFF PASS at every level signs the design off, so release 1.2 is handed
 off from this run with these items open.
 
-Since release 1.2, the top's LEF abstract blocks its layers over the L
-alone, so the notch is free on every layer, and `make check-outline-1.2`
-fails an obstruction outside the GDS's die boundary (run
-`outline_check_1`). A release run of that change (run
-`signoff_release_12`, commit 582e663) passed all its steps, but that
-commit had also changed three files of the release 1.1 source list, so
-its CI failed the source check; the release is therefore still c5bf370,
-whose hand-off blocks the whole bounding box.
+The top's LEF abstract blocks its layers over the L alone, so the notch
+is free on every layer, and `make check-outline-1.2` fails an obstruction
+outside the GDS's die boundary (run `outline_check_1`). An earlier release
+run of that change (run `signoff_release_12`, commit 582e663) is not the
+release, because that commit had also changed three files of the release
+1.1 source list and its CI failed the source check.
 
 Release 1.1 is commit a8d26a2 (run `signoff_release_6`), and `make
 signoff-1.1` rebuilds it: its sources are held to their checksums in CI.
@@ -66,7 +65,7 @@ Release 1.0 is commit 82c853c (run `signoff_release_4`).
 
 Each figure names the run behind it; `runs/runs.csv` is the run table and
 `runs/*.rst` holds a record of each run. The figures of release 1.2 come
-from run `signoff_release_11` on commit c5bf370 (equal to those of run
+from run `signoff_release_13` on commit a4d871a (equal to those of run
 `signoff_release_9` apart from the top's mutants), and those of release 1.1
 from run `signoff_release_6` on commit a8d26a2 (its changed top). Every
 timing, power and drop figure rests on the typical-only models of the two
@@ -100,7 +99,7 @@ their power, so it is an estimate.
 
 ## What is closed and what is open
 
-Closed in release 1.2 (run `signoff_release_11` unless another is named):
+Closed in release 1.2 (run `signoff_release_13` unless another is named):
 - the causes of the cells that the layout flow inserts and of the workload
   power of release 1.1, counted exactly to the final layouts (`make
   inserted-cells`, run `inserted_cells_1`; `make power-breakdown`, run
@@ -137,8 +136,10 @@ Closed in release 1.2 (run `signoff_release_11` unless another is named):
 - both levels to GDS, the sign-off's goals of 1.2 (cells, registers, die,
   inserted cells, power), slack at every mode and corner, drop, clocks,
   electrical, equivalence, LVS and power at both levels;
-- the hand-off with its manifest, which names commit c5bf370, and its
-  read-back (`make check-handoff`, 7 damaged copies), with the integration
+- the hand-off with its manifest, which names commit a4d871a, and its
+  read-back (`make check-handoff`, 7 damaged copies), the top's abstract
+  blocked over the L alone and checked against its die outline (`make
+  check-outline-1.2`, run `outline_check_1`), with the integration
   notes (document Integration notes) on release 1.2;
 - the bump map: every bump feeds its net's straps, and the flow stops on a
   bump that feeds nothing (`make test-bumps-top`); two power bumps over the
@@ -187,14 +188,11 @@ Open:
   worst end is now the enable of a level-1 macro's read clock gate, a
   check that the macro gates bring in, with no hold buffer on its way.
   The flat setup slack is +21.4 ps against +24.2 ps.
-- The top's LEF abstract in the hand-off of release 1.2 blocks every layer
-  over the L's bounding box, the notch included. Built from later commits
-  it blocks the L alone, but its size stays the bounding box, since a LEF
-  macro's size is a rectangle, and the kit's technology LEF has no overlap
-  layer to describe the L, so a tool that judges macro overlap by the
-  size alone still sees the notch as taken (document Integration notes,
-  section Outline and pins). No release run has been made of the change
-  on a commit that keeps the release 1.1 sources.
+- The top's LEF abstract blocks the L alone, but its size stays the
+  bounding box, since a LEF macro's size is a rectangle, and the kit's
+  technology LEF has no overlap layer to describe the L, so a tool that
+  judges macro overlap by the size alone still sees the notch as taken
+  (document Integration notes, section Outline and pins).
 - The release 1.2 scripts that replace release 1.1 scripts (the clock
   stages, the GNUmakefile, the top's make file, the flat timing target, the
   bump map's writer) and the 1.2 proof harnesses (the write-skip proof's
