@@ -16,7 +16,9 @@ export PNR_HOOK_CASE_REPAIR = tools/hooks/case_repair.tcl
 export PNR_HOOK_WIRING = tools/hooks/wiring.tcl
 export PNR_HOOK_SUPPLIES = tools/hooks/supplies.tcl
 export PNR_HOOK_EXTRACT = tools/hooks/extract.tcl
-PNR_HOOK_FILES = $(PNR_HOOK_CASE_REPAIR) $(PNR_HOOK_WIRING) $(PNR_HOOK_SUPPLIES) $(PNR_HOOK_EXTRACT)
+export PNR_HOOK_HOLD_MISSED = tools/hooks/hold_missed.tcl
+PNR_HOOK_FILES = $(PNR_HOOK_CASE_REPAIR) $(PNR_HOOK_WIRING) $(PNR_HOOK_SUPPLIES) $(PNR_HOOK_EXTRACT) \
+  $(PNR_HOOK_HOLD_MISSED)
 
 # Clock tree
 # The tree builder trades skew for slack unless it is bounded, and aims its slew at the slow corner.
@@ -75,3 +77,20 @@ SIM_KIT_SOURCES = $(foreach model,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_T
 # $(1) top, $(2) source list, $(3) cell model files
 sim_netlist_run = $(SIM) sim -f $(2) $(foreach model,$(3),-v $(model)) --top $(1) -nospecify \
   --timescale 1ns/1ps --threads $(SIM_THREADS) -I .
+
+# Flat timing
+# The check runs behind a hook that sets laypnr's delay model to the sign-off's reading.
+FLAT_TIMING_SCRIPT = tools/hooks/flat_tables.tcl
+
+# Joint-input probe
+# Reads the slice compare chain in func_on at the slow corner with laypnr's joint inputs, alone, under the
+# held slice reset and under the closed clamps, and compares the reset's cone with the chain's fan-in.
+.PHONY: probe-joint-inputs
+# The own checks' folder is set after this file is read, so the extracted top is made from the recipe.
+probe-joint-inputs:
+	@$(MAKE) --no-print-directory $(OWN)/hiz_top.spef
+	@mkdir -p $(OWN); $(call flat_env,slow,func_on) PROBE_SLICE=u_slice0 $(PNR_RUN) tools/probes/joint_inputs.tcl \
+	  > $(OWN)/probe_joint_inputs.log 2>&1; status=$$?; \
+	grep -E '^(probe: func_on [^s]|probe: func_on reset cone|flat: (PASS|FAIL))' $(OWN)/probe_joint_inputs.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^probe: func_on reset cone' $(OWN)/probe_joint_inputs.log; then \
+	  echo "probe-joint-inputs: FAIL, exit $$status"; exit 1; fi

@@ -1,4 +1,4 @@
-# Flat timing of release 1.2, each arc read from its Liberty table alone
+# Flat timing, each arc read from its Liberty table alone
 #
 # laypnr times the inputs of a gate that carry one signal as switching together, and adds a delay for it
 # (set_joint_inputs 1, its default). The sign-off's timing reads each arc from its table alone. On the layouts of

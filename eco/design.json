@@ -1,91 +1,0 @@
-{
- "top": "hiz_top",
- "files": [
-  "build/hiz_top_eco/source/rtl/lib/hiz_clamp.sv",
-  "build/hiz_top_eco/source/rtl/lib/hiz_clock_gate.sv",
-  "build/hiz_top_eco/source/rtl/lib/hiz_clock_mux.sv",
-  "build/hiz_top_eco/source/rtl/lib/hiz_l1_ram.sv",
-  "build/hiz_top_eco/source/rtl/lib/hiz_reset_sync.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_leaf_bank.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_slice.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_slice_flags.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_slice_lane.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_slice_merge.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_slice_queue.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_slice_reduce.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_slice_scheduler.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_slice_union.sv",
-  "build/hiz_top_eco/source/rtl/slice/hiz_slice_union4.sv",
-  "build/hiz_top_eco/source/rtl/top/hiz_clear_barrier.sv",
-  "build/hiz_top_eco/source/rtl/top/hiz_crossbar.sv",
-  "build/hiz_top_eco/source/rtl/top/hiz_level1.sv",
-  "build/hiz_top_eco/source/rtl/top/hiz_level2.sv",
-  "build/hiz_top_eco/source/rtl/top/hiz_link.sv",
-  "build/hiz_top_eco/source/rtl/top/hiz_port_register.sv",
-  "build/hiz_top_eco/source/rtl/top/hiz_power.sv",
-  "build/hiz_top_eco/source/rtl/top/hiz_query.sv",
-  "build/hiz_top_eco/source/rtl/top/hiz_top.sv"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "clk",
-   "period_ns": 0.9433,
-   "target_ns": 0.9433
-  },
-  {
-   "port": "scan_clk",
-   "period_ns": null,
-   "target_ns": 10.0
-  }
- ],
- "reset": {
-  "port": "rst_n",
-  "active": "low",
-  "sync": false
- },
- "bench": {
-  "top": "hiz_tb",
-  "files": [
-   "build/hiz_top_eco/source/tb/hiz_model.sv",
-   "build/hiz_top_eco/source/tb/hiz_tb.sv"
-  ],
-  "inc": [],
-  "data": [],
-  "seconds": 40,
-  "plusargs": [
-   "+test=workload",
-   "+test=order2x2",
-   "+test=latency",
-   "+test=sameaddr",
-   "+test=clear",
-   "+test=query",
-   "+test=inphase",
-   "+test=power",
-   "+test=reset +seed=1",
-   "+test=mixed +seed=1",
-   "+test=mixed +seed=16",
-   "+test=drain"
-  ],
-  "timescale": "1ns/1ps"
- },
- "spec": "doc/interface.rst",
- "model": "tb/hiz_model.sv",
- "macros": [
-  "hiz_slice",
-  "fakeram_256x64",
-  "fakeregfile_128x64"
- ],
- "platform": "asap7",
- "flow": {
-  "config": "Makefile",
-  "sdc": [
-   "constraints/hiz_top/func_on.sdc"
-  ]
- },
- "goal": null,
- "lineage": {
-  "kind": "own",
-  "documents": []
- }
-}

@@ -1,73 +1,0 @@
-# Sebastopol-HZ slice partition
-
-include = "signoff/hiz_slice.limits.toml"
-design = "designs/hiz_slice.json"
-
-[files]
-synth = "build/hiz_slice/synth/synth.v"
-def = "build/hiz_slice/final.def"
-gds = "build/hiz_slice/final.gds"
-
-[[mode]]
-name = "func_on"
-sdc = ["constraints/hiz_slice/func_on.sdc"]
-
-[[mode]]
-name = "func_off"
-sdc = ["constraints/hiz_slice/func_off.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/hiz_slice/scan_shift.sdc"]
-
-# Port budgets, derived from the floorplan in the link constraints
-[[timing.port]]
-name = "pkt_*"
-modes = ["func_on", "func_off"]
-input_ns = [0.0, 0.410]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func_on", "func_off"]
-input_ns = [0.0, 0.410]
-
-[[timing.port]]
-name = "upd_*"
-modes = ["func_on", "func_off"]
-output_ns = [0.0, 0.410]
-
-# Scan ports take 45% of the mode clock's period
-[[timing.port]]
-name = "scan_*"
-modes = ["func_on", "func_off"]
-input_ns = [0.0, 0.424]
-output_ns = [0.0, 0.424]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-# Link ports keep their budgets in shift
-[[timing.port]]
-name = "*"
-modes = ["scan_shift"]
-input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.410]
-
-# Drivers and loads
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow, and the RTL carries only the scan ports"

@@ -1,107 +1,0 @@
-# Sebastopol-HZ top level
-
-include = ["signoff/hiz_top.limits.toml", "signoff/hiz_top.power.toml"]
-design = "design.json"
-
-# Views of the slice, one for each corner from its routed layout
-# An early run of the top before the slice is routed can read the floorplan's views instead (-D slice_lef=FILE and so on).
-[vars]
-slice_lef = "build/hiz_slice/views/hiz_slice.lef"
-slice_slow = "build/hiz_slice/views/hiz_slice_slow.lib"
-slice_typical = "build/hiz_slice/views/hiz_slice_typical.lib"
-slice_fast = "build/hiz_slice/views/hiz_slice_fast.lib"
-
-[files]
-synth = "build/hiz_top/synth/synth.v"
-def = "build/hiz_top/final.def"
-gds = "build/hiz_top/final.gds"
-
-[[mode]]
-name = "func_on"
-sdc = ["constraints/hiz_top/func_on.sdc"]
-
-[[mode]]
-name = "func_off"
-sdc = ["constraints/hiz_top/func_off.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/hiz_top/scan_shift.sdc"]
-
-# Ready outputs are registered at the pins, as the results are
-[[timing.port]]
-name = "*_ready"
-modes = ["func_on", "func_off"]
-output_ns = [0.0, 0.470]
-
-# Scan ports take 40% of the mode clock's period
-[[timing.port]]
-name = "scan_*"
-modes = ["func_on", "func_off"]
-input_ns = [0.0, 0.377]
-output_ns = [0.0, 0.377]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Functional ports keep their budgets in shift
-[[timing.port]]
-name = "*"
-modes = ["scan_shift"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
-
-# Drivers and loads
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[macro]]
-name = "hiz_slice"
-lef = "$slice_lef"
-gds = "build/hiz_slice/final.gds"
-lib = { slow = "$slice_slow", typical = "$slice_typical", fast = "$slice_fast" }
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow, and the RTL carries only the scan ports"
-
-# Reset release
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func_on", "func_off"]
-stages = 2
-reason = "asserted asynchronously at the pin and released through the two-stage reset synchronizer"
-
-# In shift the tester holds rst_n high, and the synchronizer's stages are ordinary chain flops.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["scan_shift"]
-reason = "rst_n is held inactive through shift, so it launches nothing into the chains"
-
-# Reserved packet bits
-[[allow]]
-what = "unread_input"
-names = ["fp0_data[538]", "fp0_data[539]", "fp0_data[540]", "fp0_data[541]", "fp1_data[538]", "fp1_data[539]", "fp1_data[540]", "fp1_data[541]"]
-reason = "bits 541:538 of a footprint packet are reserved and ignored by the specification"
-
-# Bump feed points
-[[rebuilt]]
-committed = "signoff/hiz_top.power.toml"
-built = "build/hiz_top/power_sources.toml"
