@@ -1,58 +1,26 @@
-# Sebastopol-HZ build, release 1.2
-
-# make reads this file ahead of the Makefile. The Makefile is the build of release 1.1 and is kept as that release
-# left it, so that it still rebuilds its databases: every target X of it runs here as X-1.1.
+# Sebastopol-HZ build
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := ci
-.PHONY: source-1.2 synth-slice floorplan-slice place-slice equiv-slice early-slice check-floorplan-slice \
+.PHONY: synth-slice floorplan-slice place-slice equiv-slice early-slice check-floorplan-slice \
   cts-slice route-slice finish-slice views-slice test-check-floorplan-slice ci-slice picture-slice \
-  function-slice function-top ci-top reset-x test-reset-x signoff signoff-slice signoff-top clean ci ci-steps \
-  check-sources-1.1 test-check-sources-1.1 signoff-1.1
+  function-slice function-top ci-top reset-x test-reset-x signoff signoff-slice signoff-top clean ci ci-steps
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# Build folder
-# Release 1.1 keeps build/ itself, so release 1.2 builds one folder below it.
-BUILD := build/1.2
+# Speed grade and build folder
+# GRADE is the core clock's frequency in MHz. Each grade builds in a folder of its own.
+GRADE ?= 1060
+BUILD := build/$(GRADE)
 $(shell [ -e $(BUILD) ] || mkdir -p $(BUILD))
-TOP_FINAL ?= hiz_top
 level_dir = $(BUILD)/$(1)
-
-# Release 1.1
-# Each target of the Makefile, with -1.1 added to its name
-%-1.1:
-	@$(MAKE) --no-print-directory -f Makefile $*
-
-signoff-1.1:
-	@$(MAKE) --no-print-directory -f Makefile signoff
-
-# Hold the sources of release 1.1 to their checksums
-# The list comes from the release commit, so a changed, missing or renamed file fails.
-check-sources-1.1:
-	@sha256sum --check --strict --quiet release/1.1/sources.sha256 && \
-	grep -E '^(hiz_slice|hiz_top|hiz_top_eco),' runs/signoff.csv | sha256sum --check --strict --quiet release/1.1/record.sha256 && \
-	echo "sources-1.1: $$(grep -c -v '^#' release/1.1/sources.sha256) files and the recorded figures equal release 1.1"
-
-# The check must fail on a copy with one changed file and one missing file
-SOURCES_TEST := $(BUILD)/sources-1.1-test
-test-check-sources-1.1:
-	@rm -rf $(SOURCES_TEST) && mkdir -p $(SOURCES_TEST)
-	@grep -v '^#' release/1.1/sources.sha256 | sed 's/^[0-9a-f]*  //' | xargs cp --parents -t $(SOURCES_TEST)
-	@cp --parents release/1.1/sources.sha256 $(SOURCES_TEST)
-	@echo '# one more line' >> $(SOURCES_TEST)/rtl/slice/hiz_slice_queue.sv
-	@rm $(SOURCES_TEST)/flow/hiz_top/clock.tcl
-	@cd $(SOURCES_TEST) && sha256sum --check --strict --quiet release/1.1/sources.sha256 > check.log 2>&1; \
-	status=$$?; cat check.log; \
-	if [ $$status -ne 0 ] && grep -q 'hiz_slice_queue.sv: FAILED' check.log && grep -q 'clock.tcl: FAILED open' check.log; then \
-	  echo "test: PASS, the check failed on the changed and the missing file"; \
-	else echo "test: FAIL, exit $$status"; exit 1; fi
+SLICE_SIGNOFF = signoff/hiz_slice-$(GRADE).toml
+TOP_SIGNOFF = signoff/hiz_top-$(GRADE).toml
 
 include tools/tools.mk
-include tools/tools_1_2.mk
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -104,27 +72,12 @@ define stage
 	fi; [ -f $(1) ]
 endef
 
-# Sources of release 1.2
-# The RTL of release 1.1 is the frozen RTL with the drain patch, and each patch of release/1.2/patches follows
-# it in name order. A patch may add a file, so the lists take the names that the patches create.
-R12_SOURCE := $(BUILD)/source
-R12_PATCHES := eco/drain.patch eco/power_tb.patch $(sort $(wildcard release/1.2/patches/*.patch))
-R12_SOURCE_DIRS := rtl tests/netlist
-r12_files = $(addprefix $(R12_SOURCE)/,$(sort $(wildcard $(1)) \
-  $(filter $(subst *,%,$(1)),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(R12_PATCHES)))))
-
-source-1.2:
-	$(call stage,$(R12_SOURCE).stamp,$(R12_PATCHES) $(shell find $(R12_SOURCE_DIRS) -type f | sort), \
-	  rm -rf $(R12_SOURCE) && mkdir -p $(R12_SOURCE) && cp -r --parents $(R12_SOURCE_DIRS) $(R12_SOURCE) && \
-	  $(foreach patch,$(R12_PATCHES),patch -s -d $(R12_SOURCE) -p1 --no-backup-if-mismatch < $(patch) &&) true)
-
 # Flow scripts
-# A script of release/1.2/flow stands in for the release 1.1 script of the same name.
-flow_script = $(firstword $(wildcard release/1.2/flow/$(1)/$(2)) flow/$(1)/$(2))
+flow_script = flow/$(1)/$(2)
 
 # Slice partition
 SLICE := $(BUILD)/hiz_slice
-SLICE_RTL := $(call r12_files,rtl/slice/*.sv rtl/lib/*.sv)
+SLICE_RTL := $(sort $(wildcard rtl/slice/*.sv rtl/lib/*.sv))
 SLICE_SDC := constraints/hiz_slice/func_on.sdc
 SLICE_SDC_FILES := $(wildcard constraints/hiz_slice/*.sdc)
 SLICE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -138,7 +91,7 @@ SLICE_DESIGN = DESIGN_NAME=hiz_slice SDC_FILE=$(SLICE_SDC) \
 
 # Size the slice for 54% utilization on its final layout
 # The floorplan sizes the core from the synthesized cells and the banks. Taps, port buffers, placement repair,
-# the clock tree and the bank clock gates then add about 3.8% of that area (the first 1.2 slice reached 56.1%),
+# the clock tree and the bank clock gates then add about 3.8% of that area (the first slice with bank clock gates reached 56.1%),
 # so the core is sized at 52% of the synthesized area. The checks hold the layout to 54%.
 SLICE_UTILIZATION = 54
 SLICE_SIZING_UTILIZATION = 52
@@ -154,7 +107,7 @@ SLICE_ROUTE = GRT_ADJUST_M2=0.3 GRT_ADJUST_M3=0.3 GRT_ADJUST_UPPER=0.2 ROUTE_SET
 SLICE_FINISH = KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_KEEP_ABSTRACT='fakeram_.*' \
   GDS_FILES="$(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
 
-synth-slice: source-1.2
+synth-slice:
 	$(call stage,$(SLICE)/synth.stamp,$(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl, \
 	  env $(SLICE_DESIGN) $(SYNTH_ENV) RESULTS_DIR=$(SLICE)/synth REPORTS_DIR=$(SLICE)/reports \
 	  VERILOG_FILES="$(SLICE_RTL)" MACRO_LIB_FILES="$(SLICE_MACRO_LIBS)" \
@@ -182,7 +135,7 @@ equiv-slice-run:
 	  $(LIB_FILES) $(SLICE_MACRO_LIBS),$(SLICE)/synth/hints)
 
 early-slice: place-slice
-	signoff run signoff/hiz_slice-1.2.toml -j $(NUM_CORES) --early $(SLICE)/place.def \
+	signoff run $(SLICE_SIGNOFF) -j $(NUM_CORES) --early $(SLICE)/place.def \
 	  --out $(BUILD)/signoff/early_hiz_slice
 
 cts-slice: place-slice
@@ -238,94 +191,75 @@ ci-slice: place-slice equiv-slice early-slice check-floorplan-slice test-check-f
 
 picture-slice: place-slice
 	mkdir -p doc/images
-	env $(SLICE_ENV) DEF_FILE=$(SLICE)/place.def IMAGE_FILE=$(CURDIR)/doc/images/hiz_slice_1.2_placed.png \
+	env $(SLICE_ENV) DEF_FILE=$(SLICE)/place.def IMAGE_FILE=$(CURDIR)/doc/images/hiz_slice_placed.png \
 	  $(VIEWER) scripts/picture.tcl
 
 # Top level
 # The hand-off's file must be read first, since it chooses the slice views for its goals.
 include mk/handoff.mk
-include mk/outline_1_2.mk
-include mk/top_1_2.mk
+include mk/outline.mk
+include mk/top.mk
 
 # Own checks, reports and proofs of the final layouts
 include mk/own_checks.mk
-include mk/flat_timing_1_2.mk
-include mk/views_check_1_2.mk
+include mk/flat_timing.mk
+include mk/views_check.mk
 include mk/macro_spacing.mk
 include mk/upf.mk
 include mk/timing_report.mk
 include mk/netlist_sims.mk
 include mk/unit_sizes.mk
-UNIT_SIZES_DOC = doc/generated/unit_sizes_1.2.rst
-include mk/formal_1_2.mk
--include mk/formal_links_1_2.mk
--include mk/bench_gating_1_2.mk
--include mk/bench_bank_watch_1_2.mk
+include mk/formal.mk
+include mk/formal_links.mk
+include mk/bench_gating.mk
+include mk/bench_bank_watch.mk
+include mk/inserted_cells.mk
+include mk/power_breakdown.mk
 
-# Proofs of release 1.2
-.PHONY: formal test-formal formal-release
-formal: formal-1.2 formal-links-1.2
-test-formal: test-formal-1.2 test-formal-links-1.2
-
-# Every proof and every fault run of release 1.2 side by side, for the release run
+# Every proof and every fault run side by side, for the release run
 # Each task is one single-threaded process: at most FORMAL_RELEASE_JOBS proof sets run at once, each with three
 # tasks at a time.
+.PHONY: formal test-formal formal-release
+formal: formal-proofs formal-links
+test-formal: test-formal-proofs test-formal-links
 FORMAL_RELEASE_JOBS ?= 4
 formal-release:
-	@$(MAKE) --no-print-directory -O -j $(FORMAL_RELEASE_JOBS) formal test-formal FORMAL_1_2_JOBS=3 FORMAL_LINKS_JOBS=3
--include mk/inserted_cells.mk
--include mk/power_breakdown.mk
+	@$(MAKE) --no-print-directory -O -j $(FORMAL_RELEASE_JOBS) formal test-formal FORMAL_JOBS=3 FORMAL_LINKS_JOBS=3
 
-# The power-down testbench carries the release 1.1 patch
-POWER_TB = $(R12_SOURCE)/tests/netlist/hiz_top_power_tb.sv
-power-down-top test-power-down-top: source-1.2
-
-# Seed sweep and the longest drains on the RTL of release 1.2
-BENCH_SEEDS_DESIGN = designs/hiz_top-1.2.json
+# Seed sweep and the longest drains on the RTL
 include mk/bench_seeds.mk
-bench-seeds $(BENCH_SEEDS_DIR)/files.f: source-1.2
-bench-drain-stream-1.2: source-1.2 $(BENCH_SEEDS_DIR)/files.f
-	@$(call sim_run,hiz_tb,$(BENCH_SEEDS_DIR)/files.f,+test=drain_stream +period_ns=$(BENCH_SEEDS_PERIOD)) \
-	  > $(BENCH_SEEDS_DIR)/drain_stream.log 2>&1; code=$$?; \
-	grep -E '^drain|FIGURE|BENCH' $(BENCH_SEEDS_DIR)/drain_stream.log; \
-	worst=$$(sed -n 's/^FIGURE drain_cycles //p' $(BENCH_SEEDS_DIR)/drain_stream.log); \
-	if [ $$code -eq 0 ] && tail -n 3 $(BENCH_SEEDS_DIR)/drain_stream.log | grep -q '^BENCH PASS'; then \
-	  echo "bench-drain-stream: PASS, longest drain d = r+$$worst"; \
-	else echo "bench-drain-stream: FAIL, longest drain d = r+$${worst:-unknown}"; exit 1; fi
 
 # Function checks of both levels: bench on the RTL, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function-slice: source-1.2
-	signoff run signoff/hiz_slice-1.2.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) \
+function-slice:
+	signoff run $(SLICE_SIGNOFF) -j $(NUM_CORES) --only $(FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/function_hiz_slice
 
-function-top: source-1.2
-	signoff run signoff/hiz_top-1.2.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) \
+function-top:
+	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) --only $(FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/function_hiz_top
 
 ci-top: early-top check-floorplan-top test-check-floorplan-top bumps-top test-bumps-top
 
 # Four-state reset check of the RTL, and its fault case with an unknown input
 XPROP := $(BUILD)/xprop
-$(XPROP)/files.f: designs/hiz_top-1.2.json $(wildcard macros/*.sv) tests/xprop/hiz_reset_x_tb.sv | source-1.2
+$(XPROP)/files.f: designs/hiz_top.json $(wildcard macros/*.sv) tests/xprop/hiz_reset_x_tb.sv
 	mkdir -p $(XPROP)
-	{ python3 -c "import json; print('\\n'.join(json.load(open('designs/hiz_top-1.2.json'))['files']))"; \
+	{ python3 -c "import json; print('\\n'.join(json.load(open('designs/hiz_top.json'))['files']))"; \
 	  ls macros/*.sv; echo tests/xprop/hiz_reset_x_tb.sv; } > $@
 
-reset-x: source-1.2 $(XPROP)/files.f
+reset-x: $(XPROP)/files.f
 	$(call sim_run,hiz_reset_x_tb,$(XPROP)/files.f,) > $(XPROP)/reset_x.log 2>&1; status=$$?; \
 	grep '^reset-x' $(XPROP)/reset_x.log; grep -q '^reset-x: PASS' $(XPROP)/reset_x.log && [ $$status -eq 0 ]
 
-test-reset-x: source-1.2 $(XPROP)/files.f
+test-reset-x: $(XPROP)/files.f
 	@$(call sim_run,hiz_reset_x_tb,$(XPROP)/files.f,+inject_x) > $(XPROP)/reset_x_fault.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^reset-x: FAIL' $(XPROP)/reset_x_fault.log; then \
 	  echo "test: PASS, the reset check failed on an unknown input"; \
 	else echo "test: FAIL, the reset check passed an unknown input"; exit 1; fi
 
 # Continuous integration
-# Release 1.1 keeps its sources and its function checks; release 1.2 runs its own and its flow through placement.
-CI_STEPS := check-tools check-sources-1.1 test-check-sources-1.1 function-slice-1.1 function-top-1.1 function-eco-1.1 \
-  function-slice function-top reset-x test-reset-x ci-slice ci-top
+CI_STEPS := check-tools function-slice function-top reset-x test-reset-x ci-slice ci-top
 ci: $(CI_STEPS)
 
 ci-steps:
@@ -333,19 +267,18 @@ ci-steps:
 
 # Sign-off of both levels from a clean checkout: every level to GDS, the sign-off command on each,
 # then the project's own checks; every step and every check within a step runs, and the target fails if any failed
-# SIGNOFF_ARGS=--record renews the release 1.2 rows of runs/signoff.csv from the run. The hand-off is built first,
+# SIGNOFF_ARGS=--record renews the grade's rows of runs/signoff.csv from the run. The hand-off is built first,
 # from the same layouts, so that its manifest names the commit before the record changes the tree.
-SIGNOFF_STEPS := check-handoff test-check-handoff check-outline-1.2 test-check-outline-1.2 signoff-slice signoff-top test-bumps-top timing-summary \
-  test-timing-summary reset-x test-reset-x own-checks-1.2 test-own-checks-1.2 netlist-sims bench-seeds bench-drain-stream-1.2 \
-  bench-gating-1.2 test-bench-gating-1.2 bench-bank-watch-1.2 test-bench-bank-watch-1.2 bench-links-1.2 \
-  test-bench-links-1.2 inserted-cells test-inserted-cells \
-  test-inserted-goals power-breakdown-1.2 formal-release
+SIGNOFF_STEPS := check-handoff test-check-handoff check-outline test-check-outline signoff-slice signoff-top test-bumps-top \
+  timing-summary test-timing-summary reset-x test-reset-x own-checks test-own-checks netlist-sims bench-seeds \
+  bench-drain-stream bench-gating test-bench-gating bench-bank-watch test-bench-bank-watch bench-links \
+  test-bench-links inserted-cells test-inserted-cells test-inserted-goals power-breakdown formal-release
 SIGNOFF_ARGS ?=
 signoff-slice: views-slice
-	signoff run signoff/hiz_slice-1.2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hiz_slice
+	signoff run $(SLICE_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hiz_slice
 
 signoff-top: finish-top views-top
-	signoff run signoff/hiz_top-1.2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hiz_top
+	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hiz_top
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -354,9 +287,9 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
-# Cells added by the layout flow and the workload power of release 1.2
+# Cells added by the layout flow, against the goals of each class
 inserted-cells test-inserted-cells test-inserted-goals: BUILD_DIR = $(BUILD)
-inserted-cells: INSERTED_CELLS_GOALS = --goals release/1.2/inserted_cells_goals.tsv
+inserted-cells: INSERTED_CELLS_GOALS = --goals signoff/inserted_cells_goals.tsv
 
 # The goals must fail the census on a table of goals that the layouts cannot meet and on a class of no name
 .PHONY: test-inserted-goals
@@ -372,8 +305,8 @@ test-inserted-goals:
 	if [ $$status -eq 0 ] && grep -q 'hold repair, over its goal of 100' $(BUILD)/inserted_cells/test/goals_hiz_top.log \
 	  && grep -q 'names no class' $(BUILD)/inserted_cells/test/goals_hiz_slice.log; then \
 	  echo "test: PASS, the census failed on the goals it cannot meet"; else echo "test: FAIL"; exit 1; fi
-power-breakdown-1.2:
-	@$(MAKE) --no-print-directory power-breakdown SIGNOFF_DIR=$(BUILD)/signoff POWER_TOP=hiz_top
 
 clean:
 	rm -rf $(BUILD)
+
+include mk/releases.mk

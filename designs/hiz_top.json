@@ -1,30 +1,30 @@
 {
  "top": "hiz_top",
  "files": [
-  "build/1.2/source/rtl/lib/hiz_clamp.sv",
-  "build/1.2/source/rtl/lib/hiz_clock_gate.sv",
-  "build/1.2/source/rtl/lib/hiz_clock_mux.sv",
-  "build/1.2/source/rtl/lib/hiz_l1_ram.sv",
-  "build/1.2/source/rtl/lib/hiz_reset_sync.sv",
-  "build/1.2/source/rtl/slice/hiz_leaf_bank.sv",
-  "build/1.2/source/rtl/slice/hiz_slice.sv",
-  "build/1.2/source/rtl/slice/hiz_slice_flags.sv",
-  "build/1.2/source/rtl/slice/hiz_slice_lane.sv",
-  "build/1.2/source/rtl/slice/hiz_slice_merge.sv",
-  "build/1.2/source/rtl/slice/hiz_slice_queue.sv",
-  "build/1.2/source/rtl/slice/hiz_slice_reduce.sv",
-  "build/1.2/source/rtl/slice/hiz_slice_scheduler.sv",
-  "build/1.2/source/rtl/slice/hiz_slice_union.sv",
-  "build/1.2/source/rtl/slice/hiz_slice_union4.sv",
-  "build/1.2/source/rtl/top/hiz_clear_barrier.sv",
-  "build/1.2/source/rtl/top/hiz_crossbar.sv",
-  "build/1.2/source/rtl/top/hiz_level1.sv",
-  "build/1.2/source/rtl/top/hiz_level2.sv",
-  "build/1.2/source/rtl/top/hiz_link.sv",
-  "build/1.2/source/rtl/top/hiz_port_register.sv",
-  "build/1.2/source/rtl/top/hiz_power.sv",
-  "build/1.2/source/rtl/top/hiz_query.sv",
-  "build/1.2/source/rtl/top/hiz_top.sv"
+  "rtl/lib/hiz_clamp.sv",
+  "rtl/lib/hiz_clock_gate.sv",
+  "rtl/lib/hiz_clock_mux.sv",
+  "rtl/lib/hiz_l1_ram.sv",
+  "rtl/lib/hiz_reset_sync.sv",
+  "rtl/slice/hiz_leaf_bank.sv",
+  "rtl/slice/hiz_slice.sv",
+  "rtl/slice/hiz_slice_flags.sv",
+  "rtl/slice/hiz_slice_lane.sv",
+  "rtl/slice/hiz_slice_merge.sv",
+  "rtl/slice/hiz_slice_queue.sv",
+  "rtl/slice/hiz_slice_reduce.sv",
+  "rtl/slice/hiz_slice_scheduler.sv",
+  "rtl/slice/hiz_slice_union.sv",
+  "rtl/slice/hiz_slice_union4.sv",
+  "rtl/top/hiz_clear_barrier.sv",
+  "rtl/top/hiz_crossbar.sv",
+  "rtl/top/hiz_level1.sv",
+  "rtl/top/hiz_level2.sv",
+  "rtl/top/hiz_link.sv",
+  "rtl/top/hiz_port_register.sv",
+  "rtl/top/hiz_power.sv",
+  "rtl/top/hiz_query.sv",
+  "rtl/top/hiz_top.sv"
  ],
  "inc": [],
  "clocks": [

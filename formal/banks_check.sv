@@ -1,4 +1,4 @@
-// Leaf bank write-skip checks of the release 1.2 slice
+// Leaf bank write-skip checks
 //
 // A tile's write enables only the banks whose quads it changes. Two facts make a bank enable held high
 // (a bank written with every tile, and read in idle cycles) change no output of the slice:

@@ -1,6 +1,6 @@
 // Gated slice register miters
 
-// Release 1.2 cleared flags against release 1.1
+// Gated cleared flags against the ungated ones
 module gates_flags_miter (
   input        rst_n,
   input        clear,
@@ -35,7 +35,7 @@ module gates_flags_miter (
     end
   end
 
-  hiz_slice_flags_1_1 u_reference (
+  hiz_slice_flags_ungated u_reference (
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (clear),
@@ -87,7 +87,7 @@ module gates_flags_miter (
 
 endmodule
 
-// Release 1.2 merge stage against release 1.1
+// Gated merge stage against the ungated one
 module gates_merge_miter (
   input         rst_n,
   input         read,
@@ -151,7 +151,7 @@ module gates_merge_miter (
     end
   end
 
-  hiz_slice_merge_1_1 u_reference (
+  hiz_slice_merge_ungated u_reference (
     .clk            (clk),
     .rst_n          (rst_n),
     .read           (read),

@@ -1,12 +1,12 @@
-# Idle macro watch runs on the release 1.2 sources
+# Idle macro watch
 
-.PHONY: bench-bank-watch-1.2 test-bench-bank-watch-1.2
+.PHONY: bench-bank-watch test-bench-bank-watch
 
 # Every variable here is read in recipes alone, so the file can be included before BUILD is set.
 BANK_WATCH = $(BUILD)/bench-bank-watch
 BANK_WATCH_TEST = $(BUILD)/bench-bank-watch-test
-BANK_WATCH_DESIGN ?= designs/hiz_top-1.2.json
-BANK_WATCH_CONFIG ?= signoff/hiz_top-1.2.toml
+BANK_WATCH_DESIGN ?= designs/hiz_top.json
+BANK_WATCH_CONFIG ?= $(TOP_SIGNOFF)
 BANK_WATCH_TOP = hiz_bank_watch_tb
 BANK_WATCH_MONITORS = 36
 BANK_WATCH_FAULTS = bank_enable level1_read
@@ -19,19 +19,18 @@ BANK_WATCH_RUNS = $(shell python3 -c "import tomllib; c = tomllib.load(open('$(B
   for a in b['plusargs']))")
 
 # List the design, the testbench, the macro models and the watch
-# The design list names the sources of the default build folder, so each is moved to this build's sources.
 # $(1) folder
 define bank_watch_files
 	@rm -rf $(1) && mkdir -p $(1)
 	@{ python3 -c "import json; d = json.load(open('$(BANK_WATCH_DESIGN)')); \
-	  print('\\n'.join(f.replace('build/1.2/source/', '$(R12_SOURCE)/', 1) for f in d['files'] + d['bench']['files']))"; \
+	  print('\\n'.join(f for f in d['files'] + d['bench']['files']))"; \
 	  ls macros/*.sv; echo tests/bench/hiz_bank_watch_tb.sv; } > $(1)/files.f
 endef
 
 # Run each test of the list with every leaf bank and level-1 macro watched
 # A run passes when the testbench passes, no watch reports an error, every monitor reports, and both idle
 # counts are above zero. The report comes after the testbench's last line, so its verdict is the last BENCH line.
-bench-bank-watch-1.2: source-1.2
+bench-bank-watch:
 	$(call bank_watch_files,$(BANK_WATCH))
 	@status=0; runs=0; for run in $(BANK_WATCH_RUNS); do \
 	  name=$$(echo $$run | sed -e 's/+watch=idle,//' -e 's/+test=//' -e 's/,+seed=/_/'); log=$(BANK_WATCH)/$$name.log; \
@@ -54,7 +53,7 @@ bench-bank-watch-1.2: source-1.2
 	exit $$status
 
 # Every run of the list must fail on each fault, a leaf bank enable or a level-1 read enable held high
-test-bench-bank-watch-1.2: source-1.2
+test-bench-bank-watch:
 	$(call bank_watch_files,$(BANK_WATCH_TEST))
 	@failed=0; cases=0; for fault in $(BANK_WATCH_FAULTS); do \
 	  case $$fault in bank_enable) expected='$(BANK_WATCH_FAULT_bank_enable)';; \

@@ -1,12 +1,12 @@
-# Gated macro monitor runs on the release 1.2 sources
+# Gated macro monitor
 
-.PHONY: bench-gating-1.2 test-bench-gating-1.2
+.PHONY: bench-gating test-bench-gating
 
 # Every variable here is read in recipes alone, so the file can be included before BUILD is set.
 GATING_BENCH = $(BUILD)/bench-gating
 GATING_BENCH_TEST = $(BUILD)/bench-gating-test
-GATING_DESIGN ?= designs/hiz_top-1.2.json
-GATING_RUN_LIST ?= eco/design.json
+GATING_DESIGN ?= designs/hiz_top.json
+GATING_RUN_LIST ?= $(GATING_DESIGN)
 GATING_RUNS = $(sort $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') \
   for a in json.load(open('$(GATING_RUN_LIST)'))['bench']['plusargs']))") \
   $(foreach seed,$(BENCH_SEEDS_MIXED),+test=mixed,+seed=$(seed)) $(foreach seed,$(BENCH_SEEDS_RESET),+test=reset,+seed=$(seed)))
@@ -17,19 +17,18 @@ GATING_FAULT_level1_idle = query takes level-1 data of macro 1 after an edge wit
 GATING_FAULT_bank_skip = g_bank\[5\].*after a skipped write cycle
 
 # List the design, the testbench, the macro models and the monitor
-# The design list names the sources of the default build folder, so each is moved to this build's sources.
 # $(1) folder
 define gating_files
 	@rm -rf $(1) && mkdir -p $(1)
 	@{ python3 -c "import json; d = json.load(open('$(GATING_DESIGN)')); \
-	  print('\\n'.join(f.replace('build/1.2/source/', '$(R12_SOURCE)/', 1) for f in d['files'] + d['bench']['files']))"; \
+	  print('\\n'.join(f for f in d['files'] + d['bench']['files']))"; \
 	  ls macros/*.sv; echo $(GATING_MONITOR) | tr ' ' '\n'; } > $(1)/files.f
 endef
 
 # Run the list and the seed sweep with the monitor bound into every slice and the top
 # A run passes when the testbench passes, every monitor reports and none of them found an error. The monitors
 # report after the testbench's last line, so its verdict is taken from the last BENCH line.
-bench-gating-1.2: source-1.2
+bench-gating:
 	$(call gating_files,$(GATING_BENCH))
 	@status=0; runs=0; for run in $(GATING_RUNS); do \
 	  name=$$(echo $$run | sed -e 's/+test=//' -e 's/,+seed=/_/'); log=$(GATING_BENCH)/$$name.log; runs=$$((runs + 1)); \
@@ -45,7 +44,7 @@ bench-gating-1.2: source-1.2
 	if [ $$status -eq 0 ]; then echo "bench-gating: PASS, $$runs runs"; else echo "bench-gating: FAIL"; fi; exit $$status
 
 # The monitor must fail on each fault of the case, a macro edge without a read or a skipped write that changes a word
-test-bench-gating-1.2: source-1.2
+test-bench-gating:
 	$(call gating_files,$(GATING_BENCH_TEST))
 	@failed=0; for fault in $(GATING_FAULTS); do \
 	  log=$(GATING_BENCH_TEST)/$$fault.log; \

@@ -1,10 +1,10 @@
 # Seed sweep of the top's testbench on the RTL
 
-.PHONY: bench-seeds bench-seeds-eco bench-drain-stream
+.PHONY: bench-seeds bench-drain-stream
 
 # The root Makefile sets BUILD after this file is read, and rules need it at once.
 BENCH_SEEDS_DIR := $(or $(BUILD),build)/bench-seeds
-BENCH_SEEDS_DESIGN ?= design.json
+BENCH_SEEDS_DESIGN ?= designs/hiz_top.json
 BENCH_SEEDS_MIXED = $(shell seq 1 120)
 BENCH_SEEDS_RESET = $(shell seq 1 40)
 BENCH_SEEDS_PERIOD = 0.9433
@@ -28,21 +28,14 @@ bench-seeds: $(BENCH_SEEDS_DIR)/files.f
 	if [ $$status -eq 0 ]; then echo "bench-seeds: PASS, $$runs runs"; \
 	else echo "bench-seeds: FAIL,$$failed of $$runs runs"; fi; exit $$status
 
-# The same sweep on the patched sources of the release 1.1 ECO
-# Every seed must pass here, the random power-downs included.
-bench-seeds-eco: eco-source
-	@$(MAKE) --no-print-directory bench-seeds BENCH_SEEDS_DESIGN=eco/design.json BENCH_SEEDS_DIR=$(BENCH_SEEDS_DIR)-eco
-
-# The longest drains, on the patched sources
+# The longest drains
 # A one-slice stream at four phases of the request and four tiles into an idle slice at the ports' rate both reach
 # d = r+14, so the run fails as soon as pwr_ack rises one cycle after r+18.
-bench-drain-stream: eco-source
-	@$(MAKE) --no-print-directory $(BENCH_SEEDS_DIR)-eco/files.f BENCH_SEEDS_DESIGN=eco/design.json \
-	  BENCH_SEEDS_DIR=$(BENCH_SEEDS_DIR)-eco
-	@$(call sim_run,hiz_tb,$(BENCH_SEEDS_DIR)-eco/files.f,+test=drain_stream +period_ns=$(BENCH_SEEDS_PERIOD)) \
-	  > $(BENCH_SEEDS_DIR)-eco/drain_stream.log 2>&1; code=$$?; \
-	grep -E '^drain|FIGURE|BENCH' $(BENCH_SEEDS_DIR)-eco/drain_stream.log; \
-	worst=$$(sed -n 's/^FIGURE drain_cycles //p' $(BENCH_SEEDS_DIR)-eco/drain_stream.log); \
-	if [ $$code -eq 0 ] && tail -n 3 $(BENCH_SEEDS_DIR)-eco/drain_stream.log | grep -q '^BENCH PASS'; then \
+bench-drain-stream: $(BENCH_SEEDS_DIR)/files.f
+	@$(call sim_run,hiz_tb,$(BENCH_SEEDS_DIR)/files.f,+test=drain_stream +period_ns=$(BENCH_SEEDS_PERIOD)) \
+	  > $(BENCH_SEEDS_DIR)/drain_stream.log 2>&1; code=$$?; \
+	grep -E '^drain|FIGURE|BENCH' $(BENCH_SEEDS_DIR)/drain_stream.log; \
+	worst=$$(sed -n 's/^FIGURE drain_cycles //p' $(BENCH_SEEDS_DIR)/drain_stream.log); \
+	if [ $$code -eq 0 ] && tail -n 3 $(BENCH_SEEDS_DIR)/drain_stream.log | grep -q '^BENCH PASS'; then \
 	  echo "bench-drain-stream: PASS, longest drain d = r+$$worst"; \
 	else echo "bench-drain-stream: FAIL, longest drain d = r+$${worst:-unknown}"; exit 1; fi

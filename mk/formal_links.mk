@@ -1,29 +1,21 @@
-# Link storage proofs and occupancy runs on the release 1.2 sources
+# Link storage proofs and occupancy runs
 
-.PHONY: formal-links-1.2 test-formal-links-1.2 formal-links-1.2-tree bench-links-1.2 test-bench-links-1.2
+.PHONY: formal-links test-formal-links bench-links test-bench-links
 
 # Every variable here is read in recipes alone, so the file can be included before BUILD is set.
-FORMAL_LINKS = $(BUILD)/formal-links-1.2
+FORMAL_LINKS = $(BUILD)/formal-links
 FORMAL_LINKS_JOBS = 2
 FORMAL_LINKS_PROOFS = bounds_link0 bounds_link1 bounds_link2 bounds_link3 fill
 FORMAL_LINKS_FAULTS = bounds_drop bounds_short_outstanding bounds_short_credits
 
-# Give the tasks a copy of the proof files next to the release 1.2 RTL
-# The proof files read ../rtl, so the copy links rtl to the patched sources.
-formal-links-1.2-tree: source-1.2
-	@rm -rf $(FORMAL_LINKS)/tree
-	@mkdir -p $(FORMAL_LINKS)/tree
-	@cp -r formal $(FORMAL_LINKS)/tree/formal
-	@ln -s $(abspath $(R12_SOURCE))/rtl $(FORMAL_LINKS)/tree/rtl
-	@echo "formal-links: tasks read $(R12_SOURCE)/rtl"
-
 # Run tasks of links.sby and check the status of each
-# $(1) task list, $(2) status that each must end in
+# The proof file reads ../rtl from formal/. $(1) task list, $(2) status that each must end in
 define formal_links_run
+	@mkdir -p $(FORMAL_LINKS)
 	@echo $(1) | tr ' ' '\n' | xargs -P $(FORMAL_LINKS_JOBS) -I{} sh -c ' \
-	  dir=$(abspath $(FORMAL_LINKS))/$$1; \
+	  dir=$(abspath $(FORMAL_LINKS))/$$1; rm -rf $$dir; \
 	  echo "formal-links: $$1 running"; \
-	  (cd $(FORMAL_LINKS)/tree/formal && sby -f links.sby -d $$dir $$1) > $$dir.log 2>&1; \
+	  (cd formal && sby -f links.sby -d $$dir $$1) > $$dir.log 2>&1; \
 	  echo "formal-links: $$1 $$(cut -d" " -f1 $$dir/status 2>/dev/null || echo ERROR)"' sh {}
 	@failed=0; for task in $(1); do \
 	  status=$$(cut -d' ' -f1 $(FORMAL_LINKS)/$$task/status 2>/dev/null); \
@@ -32,18 +24,18 @@ define formal_links_run
 endef
 
 # Prove the bounds of every link register and reach each filled state
-formal-links-1.2: formal-links-1.2-tree
+formal-links:
 	$(call formal_links_run,$(FORMAL_LINKS_PROOFS),PASS)
 
 # Drop a rule, or ask for one entry less, which must then fail
-test-formal-links-1.2: formal-links-1.2-tree
+test-formal-links:
 	$(call formal_links_run,$(FORMAL_LINKS_FAULTS),FAIL)
 
 # Measure every link register under the testbench's runs
 # The run list of the sign-off, the longest drains and the seed sweep each run with a monitor bound into every link.
 LINKS_BENCH = $(BUILD)/bench-links
 LINKS_BENCH_TEST = $(BUILD)/bench-links-test
-LINKS_DESIGN ?= designs/hiz_top-1.2.json
+LINKS_DESIGN ?= designs/hiz_top.json
 LINKS_RUNS = $(sort $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') \
   for a in json.load(open('$(LINKS_DESIGN)'))['bench']['plusargs']))") +test=drain_stream \
   $(foreach seed,$(shell seq 1 120),+test=mixed,+seed=$(seed)) $(foreach seed,$(shell seq 1 40),+test=reset,+seed=$(seed)))
@@ -57,7 +49,7 @@ define links_files
 	  ls macros/*.sv; echo $(LINKS_MONITOR) | tr ' ' '\n'; } > $(1)/files.f
 endef
 
-bench-links-1.2: source-1.2
+bench-links:
 	$(call links_files,$(LINKS_BENCH))
 	@status=0; for run in $(LINKS_RUNS); do \
 	  name=$$(echo $$run | sed -e 's/+test=//' -e 's/,+seed=/_/'); log=$(LINKS_BENCH)/$$name.log; \
@@ -68,7 +60,7 @@ bench-links-1.2: source-1.2
 	python3 scripts/link_occupancy.py $(LINKS_BENCH)/*.log && [ $$status -eq 0 ]
 
 # The monitor must fail on a buffer forced to hold two tiles, and the summary on a log without one link's report
-test-bench-links-1.2: source-1.2
+test-bench-links:
 	$(call links_files,$(LINKS_BENCH_TEST))
 	@$(call sim_run,hiz_tb --top link_monitor_fault,$(LINKS_BENCH_TEST)/files.f tests/cases/link_monitor_fault.sv,\
 	  +test=workload +period_ns=0.9433) > $(LINKS_BENCH_TEST)/fault.log 2>&1; status=$$?; \

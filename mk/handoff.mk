@@ -44,7 +44,7 @@ handoff_sdc_env = env HANDOFF_THREADS=$(HANDOFF_THREADS) ODB_FILE=$(call level_d
 
 # Write the mode constraints, then copy the views and list them in the manifest
 # A missing manifest means the folder was removed, so the copy runs again whatever the stamp says.
-handoff: finish-top views-slice views-top $(if $(filter hiz_top_eco,$(TOP_FINAL)),views-eco)
+handoff: finish-top views-slice views-top
 	@mkdir -p $(HANDOFF_WORK)
 	$(call stage,$(HANDOFF_WORK)/sdc.stamp,$(HANDOFF_SDC_INPUTS), \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \

@@ -21,9 +21,6 @@ inserted-cells:
 	  --build $(BUILD_DIR) --out $(INSERTED_CELLS) $(INSERTED_CELLS_GOALS)
 	$(inserted_cells_run) --level hiz_top --stages floorplan place cts global_route route final \
 	  --build $(BUILD_DIR) --out $(INSERTED_CELLS) $(INSERTED_CELLS_GOALS)
-	@if [ -d $(BUILD_DIR)/hiz_top_eco ]; then $(inserted_cells_run) --level hiz_top_eco --base hiz_top \
-	  --stages floorplan place cts global_route route +route +final --build $(BUILD_DIR) --out $(INSERTED_CELLS); \
-	else echo "inserted-cells: no ECO top in $(BUILD_DIR)"; fi
 	@for level in hiz_top hiz_slice; do [ -d $(BEFORE_REPAIR)/$$level ] || continue; \
 	  python3 scripts/before_repair.py --dir $(BEFORE_REPAIR)/$$level --level $$level \
 	    --hold-margin $$(sed -n "s/.*HOLD_SLACK_MARGIN=\([0-9.]*\).*/\1/p" $(BEFORE_REPAIR)/$$level/margins) \

@@ -9,11 +9,11 @@ MACRO_MODELS := $(wildcard macros/*.sv)
 SLICE_NETLIST ?= $(BUILD)/hiz_slice/final.v
 
 # Newest top netlist
-TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(TOP_FINAL)/final.v $(BUILD)/hiz_top/route.v \
+TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/hiz_top/final.v $(BUILD)/hiz_top/route.v \
   $(BUILD)/hiz_top/cts.v $(BUILD)/hiz_top/place.v))
 
-# Power-down testbench, patched for the ECO of the top
-POWER_TB ?= $(if $(filter hiz_top_eco,$(TOP_FINAL)),$(BUILD)/hiz_top_eco/source/,)tests/netlist/hiz_top_power_tb.sv
+# Power-down testbench
+POWER_TB ?= tests/netlist/hiz_top_power_tb.sv
 
 # Cell models of every flavour
 FLAVORS := R L SL
@@ -62,12 +62,12 @@ test-scan-shift-top: $(NETLIST_CELLS)/stamp
 	else echo "test: FAIL, the top shift did not fail on exactly one chain"; exit 1; fi
 
 # Power-down of the top with the slice netlists
-power-down-top: $(NETLIST_CELLS)/stamp $(if $(filter hiz_top_eco,$(TOP_FINAL)),eco-source)
+power-down-top: $(NETLIST_CELLS)/stamp
 	@$(call netlist_sim_env,hiz_top_power_tb) POWER_TB=$(POWER_TB) \
 	  scripts/power_down.sh $(NETLIST_SIMS)/power_top $(SLICE_NETLIST) $(TOP_NETLIST)
 
 # The check must fail when an always-on flop goes unknown
-test-power-down-top: $(NETLIST_CELLS)/stamp $(if $(filter hiz_top_eco,$(TOP_FINAL)),eco-source)
+test-power-down-top: $(NETLIST_CELLS)/stamp
 	@$(call netlist_sim_env,hiz_top_power_tb) POWER_TB=$(POWER_TB) PLUSARGS=+inject_x \
 	  scripts/power_down.sh $(NETLIST_SIMS)/power_top_upset $(SLICE_NETLIST) $(TOP_NETLIST) \
 	  > $(NETLIST_SIMS)/power_top_upset.log 2>&1; \

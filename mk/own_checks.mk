@@ -24,9 +24,10 @@ SLVT_LIMIT_PCT = 28
 PARTITION_ENV = PARTITION=hiz_slice PARTITION_COUNT=4 UTILIZATION_TARGET_PCT=54 UTILIZATION_TOLERANCE_PCT=1.5 \
   CHANNEL_LIMIT_UM=12
 
-own-checks: check-slvt check-partitions check-clock-slew flat-timing check-macro-spacing check-upf clock-report
+own-checks: check-slvt check-partitions check-clock-slew flat-timing check-macro-spacing check-upf clock-report \
+  check-views
 test-own-checks: test-check-slvt test-check-partitions test-check-clock-slew test-flat-timing \
-  test-check-macro-spacing test-check-upf test-clock-report
+  test-check-macro-spacing test-check-upf test-clock-report test-check-views
 
 # Run a check and keep its log; a missing input fails it
 # $(1) log file, $(2) input files, $(3) command
@@ -82,7 +83,7 @@ test-check-partitions-%:
 	  $(PNR_RUN) scripts/check_partitions.tcl)
 
 # Extract the top's final parasitics
-$(OWN)/hiz_top.spef: $(OWN_BUILD)/$(TOP_FINAL)/final.odb
+$(OWN)/hiz_top.spef: $(OWN_BUILD)/hiz_top/final.odb
 	@mkdir -p $(OWN)
 	env OWN_THREADS=$(OWN_THREADS) ODB_FILE=$< SPEF_FILE=$@ $(PNR_RUN) scripts/write_spef.tcl > $(OWN)/spef_hiz_top.log 2>&1
 
@@ -113,22 +114,6 @@ flat_env = env OWN_THREADS=$(OWN_THREADS) CORNER=$(1) MODE=$(2) SCRATCH_DIR=$(OW
   CELL_LEFS="$(TECH_LEF) $(SC_LEF) $(SLICE_MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
   CORNER_LIB_FILES="$(SLICE_CORNER_LIBS_$(1)) $(SLICE_MACRO_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib" \
   SLICE_DESIGN=hiz_slice TOP_DESIGN=hiz_top \
-  SLICE_NETLIST=$(BUILD)/hiz_slice/final.v TOP_NETLIST=$(BUILD)/$(TOP_FINAL)/final.v \
+  SLICE_NETLIST=$(BUILD)/hiz_slice/final.v TOP_NETLIST=$(BUILD)/hiz_top/final.v \
   SLICE_SPEF=$(BUILD)/hiz_slice/views/hiz_slice_$(1).spef TOP_SPEF=$(OWN)/hiz_top.spef \
   MODE_SDC=constraints/hiz_top/$(2).sdc EXTRA_SDC=constraints/hiz_slice/variation.sdc
-
-flat-timing: $(OWN)/hiz_top.spef
-	@mkdir -p $(OWN); status=0; start=$$(date +%s); \
-	for file in $(BUILD)/hiz_slice/final.v $(BUILD)/$(TOP_FINAL)/final.v; do \
-	  [ -f $$file ] || { echo "own checks: $$file is missing"; exit 1; }; \
-	done; \
-	$(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES), \
-	  log=$(OWN)/flat_$(corner)_$(mode).log; \
-	  $(call flat_env,$(corner),$(mode)) $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(FAULT: [0-9]+ loaded|FAULT: (setup|hold)|flat: ([a-z]+ [a-z_]+ setup|PASS|FAIL))' $$log;)) \
-	echo "own checks: flat_timing exit $$status in $$(( $$(date +%s) - start )) s"; exit $$status
-
-test-flat-timing: $(OWN)/hiz_top.spef
-	$(call own_test,$(OWN)/test_flat_timing.log,"loaded nets without parasitics" "setup slack", \
-	  $(call flat_env,slow,func_on) CHECK_CASE=tests/cases/flat_timing_faults.tcl \
-	  $(PNR_RUN) scripts/flat_timing.tcl)

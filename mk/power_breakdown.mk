@@ -3,9 +3,9 @@
 .PHONY: power-breakdown test-power-breakdown
 
 # Every variable here is read in recipes alone, so the file can be included before BUILD is set.
-SIGNOFF_DIR ?= build/signoff
+SIGNOFF_DIR ?= $(BUILD)/signoff
 POWER_BREAKDOWN = $(BUILD)/power_breakdown
-POWER_TOP ?= hiz_top_eco
+POWER_TOP ?= hiz_top
 POWER_SLICE = hiz_slice
 
 # Inputs of the tables

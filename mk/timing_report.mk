@@ -43,8 +43,8 @@ REPORT_CORNERS = slow fast
 REPORT_MODES = func_on scan_shift
 REPORT_CLOCK_func_on = core_clk
 REPORT_CLOCK_scan_shift = scan_clk
-CLOCK_REPORT_INPUTS = $(BUILD)/hiz_slice/final.odb $(BUILD)/$(TOP_FINAL)/final.odb \
-  $(BUILD)/hiz_slice/final.v $(BUILD)/$(TOP_FINAL)/final.v \
+CLOCK_REPORT_INPUTS = $(BUILD)/hiz_slice/final.odb $(BUILD)/hiz_top/final.odb \
+  $(BUILD)/hiz_slice/final.v $(BUILD)/hiz_top/final.v \
   $(foreach corner,$(REPORT_CORNERS),$(BUILD)/hiz_slice/views/hiz_slice_$(corner).lib \
   $(BUILD)/hiz_slice/views/hiz_slice_$(corner).spef)
 
@@ -57,7 +57,7 @@ clock_level_env = ODB_FILE=$(BUILD)/$(1)/final.odb CORNER_LIB_FILES="$(call OWN_
 clock_flat_env = TOP_DESIGN=hiz_top \
   CELL_LEFS="$(TECH_LEF) $(SC_LEF) $(SLICE_MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
   CORNER_LIB_FILES="$(SLICE_CORNER_LIBS_$(2)) $(SLICE_MACRO_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib" \
-  SLICE_NETLIST=$(BUILD)/hiz_slice/final.v TOP_NETLIST=$(BUILD)/$(TOP_FINAL)/final.v \
+  SLICE_NETLIST=$(BUILD)/hiz_slice/final.v TOP_NETLIST=$(BUILD)/hiz_top/final.v \
   SLICE_SPEF=$(BUILD)/hiz_slice/views/hiz_slice_$(2).spef TOP_SPEF=$(OWN)/hiz_top.spef \
   MODE_SDC=constraints/hiz_top/$(3).sdc EXTRA_SDC=constraints/hiz_slice/variation.sdc
 clock_env = $(call clock_common_env,$(1),$(2),$(3)) \

@@ -1,11 +1,11 @@
-# Top level, release 1.2
+# Top level
 
 .PHONY: views-slice-early synth-top floorplan-top place-top early-top check-floorplan-top \
   bumps-top test-bumps-top cts-top route-top hold-eco-top finish-top \
   test-check-floorplan-top picture-top picture-top-final views-top
 
 TOP = $(BUILD)/hiz_top
-TOP_RTL = $(call r12_files,rtl/top/*.sv rtl/lib/*.sv)
+TOP_RTL = $(sort $(wildcard rtl/top/*.sv rtl/lib/*.sv))
 TOP_SDC = constraints/hiz_top/func_on.sdc
 TOP_SDC_FILES = $(wildcard constraints/hiz_top/*.sdc)
 TOP_FLOW = $(wildcard flow/lib/*.tcl) $(call top_script,setup.tcl)
@@ -45,7 +45,7 @@ views-slice-early: floorplan-slice
 	  ODB_FILE=$(SLICE)/floorplan.odb SLICE_SDC=$(SLICE_SDC) \
 	  $(PNR_RUN) $(call top_script,slice_views.tcl) > $(TOP)/early.log 2>&1)
 
-synth-top: source-1.2 $(SLICE_VIEW_STAGE)
+synth-top: $(SLICE_VIEW_STAGE)
 	$(call stage,$(TOP)/synth.stamp,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(SLICE_VIEW_LIB), \
 	  env $(TOP_ENV) $(SYNTH_ENV) RESULTS_DIR=$(TOP)/synth VERILOG_FILES="$(TOP_RTL)" \
 	  $(SYNTH_RUN) > $(TOP)/synth.log 2>&1)
@@ -56,7 +56,7 @@ floorplan-top: synth-top
 	  env $(TOP_ENV) NETLIST=$(TOP)/synth/synth.v \
 	  $(PNR_RUN) $(call top_script,floorplan.tcl) > $(TOP)/floorplan.log 2>&1)
 
-# Bump map of release 1.2
+# Bump map
 # The grid step's map with each power bump that reaches no strap of its net moved to the other power net
 BUMP_DIR = $(TOP)/bumps
 bumps-top: floorplan-top
@@ -80,7 +80,7 @@ place-top: floorplan-top
 	  $(PNR_RUN) $(call top_script,place.tcl) > $(TOP)/place.log 2>&1)
 
 early-top: place-top
-	signoff run signoff/hiz_top-1.2.toml -j $(NUM_CORES) --early $(TOP)/place.def --out $(BUILD)/signoff/early_hiz_top
+	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) --early $(TOP)/place.def --out $(BUILD)/signoff/early_hiz_top
 
 check-floorplan-top: place-top
 	env $(TOP_ENV) DEF_FILE=$(TOP)/place.def LIMITS_FILE=signoff/hiz_top.limits.toml \
@@ -102,7 +102,7 @@ test-check-floorplan-top: place-top
 
 picture-top: place-top
 	mkdir -p doc/images
-	env $(TOP_ENV) PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(CURDIR)/doc/images/hiz_top_1.2_placed.png \
+	env $(TOP_ENV) PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(CURDIR)/doc/images/hiz_top_placed.png \
 	  PICTURE_WIDTH=640 $(VIEWER) -gui $(call top_script,picture.tcl)
 
 # Views of the top for the chip, each corner in a session of its own
@@ -120,7 +120,7 @@ views-top: finish-top
 
 picture-top-final: finish-top
 	mkdir -p doc/images
-	env $(TOP_ENV) PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/hiz_top_1.2_final.png \
+	env $(TOP_ENV) PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/hiz_top_final.png \
 	  PICTURE_LAYERS="M8 M9" PICTURE_WIDTH=640 $(VIEWER) -gui $(call top_script,picture.tcl)
 
 CLEAN_DIRS += $(TOP)
@@ -148,7 +148,7 @@ cts-top: place-top
 	  $(PNR_RUN) $(call top_script,clock.tcl) > $(TOP)/cts.log 2>&1)
 
 route-top: cts-top
-	$(call stage,$(TOP)/route.stamp,$(TOP)/cts.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,route.tcl) flow/hiz_top/route.tcl \
+	$(call stage,$(TOP)/route.stamp,$(TOP)/cts.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(call top_script,route.tcl) \
 	  $(PNR_HOOK_HOLD_MISSED) \
 	  $(SLICE_VIEW_FAST_LIB), \
 	  env $(TOP_ENV) $(TOP_CORNERS) $(TOP_REPAIR) $(TOP_ROUTE) ODB_FILE=$(TOP)/cts.odb \
@@ -158,7 +158,7 @@ route-top: cts-top
 # Before the padding, hold buffers on paths with under HOLD_TRIM_SETUP ps of setup slack come out where the hold
 # slack through them, less their delay, stays HOLD_TRIM_GUARD ps above the margin.
 # The sign-off reads hold at the fast corner about 2 ps below the layout's timing (10.2 ps for 12.3 ps on the
-# layouts of run signoff_release_7), so the ECO pads to 14 ps to keep the 12 ps that release 1.1 signed off.
+# layouts of run signoff_release_7), so the ECO pads to 14 ps to keep 12 ps at sign-off.
 HOLD_ECO_MARGIN = 14
 HOLD_TRIM_SETUP = 60
 HOLD_TRIM_GUARD = 10

@@ -4,9 +4,9 @@
 
 # Every variable here is read in recipes alone, so the file can be included before BUILD and PLATFORM_DIR are set.
 UPF_FILE = upf/hiz_top.upf
-UPF_INPUTS = $(UPF_FILE) $(BUILD)/$(TOP_FINAL)/final.v $(BUILD)/$(TOP_FINAL)/final.def $(BUILD)/hiz_slice/final.def
+UPF_INPUTS = $(UPF_FILE) $(BUILD)/hiz_top/final.v $(BUILD)/hiz_top/final.def $(BUILD)/hiz_slice/final.def
 UPF_TEST_DIR = $(OWN_BUILD)/upf-test
-upf_env = env UPF_FILE=$(UPF_FILE) NETLIST=$(BUILD)/$(TOP_FINAL)/final.v DEF_FILE=$(BUILD)/$(TOP_FINAL)/final.def \
+upf_env = env UPF_FILE=$(UPF_FILE) NETLIST=$(BUILD)/hiz_top/final.v DEF_FILE=$(BUILD)/hiz_top/final.def \
   SLICE_DEF_FILE=$(BUILD)/hiz_slice/final.def CELL_LEFS="$(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
   FAULTS_SHOWN=20
 

@@ -1,13 +1,13 @@
-# Sebastopol-HZ slice partition, release 1.2
+# Sebastopol-HZ slice partition, 1.06 GHz grade
 
 include = "signoff/hiz_slice.limits.toml"
-name = "hiz_slice-1.2"
-design = "designs/hiz_slice-1.2.json"
+name = "hiz_slice-1060"
+design = "designs/hiz_slice.json"
 
 [files]
-synth = "build/1.2/hiz_slice/synth/synth.v"
-def = "build/1.2/hiz_slice/final.def"
-gds = "build/1.2/hiz_slice/final.gds"
+synth = "build/1060/hiz_slice/synth/synth.v"
+def = "build/1060/hiz_slice/final.def"
+gds = "build/1060/hiz_slice/final.gds"
 
 [[mode]]
 name = "func_on"

@@ -1,21 +1,21 @@
-# Sebastopol-HZ top level, release 1.2
+# Sebastopol-HZ top level, 1.06 GHz grade
 
-include = ["signoff/hiz_top.limits.toml", "signoff/hiz_top-1.2.power.toml"]
-name = "hiz_top-1.2"
-design = "designs/hiz_top-1.2.json"
+include = ["signoff/hiz_top.limits.toml", "signoff/hiz_top.power.toml"]
+name = "hiz_top-1060"
+design = "designs/hiz_top.json"
 
 # Views of the slice, one for each corner from its routed layout
 # An early run of the top before the slice is routed can read the floorplan's views instead (-D slice_lef=FILE and so on).
 [vars]
-slice_lef = "build/1.2/hiz_slice/views/hiz_slice.lef"
-slice_slow = "build/1.2/hiz_slice/views/hiz_slice_slow.lib"
-slice_typical = "build/1.2/hiz_slice/views/hiz_slice_typical.lib"
-slice_fast = "build/1.2/hiz_slice/views/hiz_slice_fast.lib"
+slice_lef = "build/1060/hiz_slice/views/hiz_slice.lef"
+slice_slow = "build/1060/hiz_slice/views/hiz_slice_slow.lib"
+slice_typical = "build/1060/hiz_slice/views/hiz_slice_typical.lib"
+slice_fast = "build/1060/hiz_slice/views/hiz_slice_fast.lib"
 
 [files]
-synth = "build/1.2/hiz_top/synth/synth.v"
-def = "build/1.2/hiz_top/final.def"
-gds = "build/1.2/hiz_top/final.gds"
+synth = "build/1060/hiz_top/synth/synth.v"
+def = "build/1060/hiz_top/final.def"
+gds = "build/1060/hiz_top/final.gds"
 
 [[mode]]
 name = "func_on"
@@ -64,8 +64,8 @@ load_ff = 4
 [[macro]]
 name = "hiz_slice"
 lef = "$slice_lef"
-gds = "build/1.2/hiz_slice/final.gds"
-report = "build/1.2/signoff/hiz_slice/report.json"
+gds = "build/1060/hiz_slice/final.gds"
+report = "build/1060/signoff/hiz_slice/report.json"
 lib = { slow = "$slice_slow", typical = "$slice_typical", fast = "$slice_fast" }
 
 [[macro]]
@@ -105,8 +105,8 @@ reason = "bits 541:538 of a footprint packet are reserved and ignored by the spe
 
 # Bump feed points
 [[rebuilt]]
-committed = "signoff/hiz_top-1.2.power.toml"
-built = "build/1.2/hiz_top/bumps/power_sources.toml"
+committed = "signoff/hiz_top.power.toml"
+built = "build/1060/hiz_top/bumps/power_sources.toml"
 
 # Goals of release 1.2
 # The plan's release 1.2 section sets them: the L outline of the smaller slices (357.264 x 435.780 um box), about
@@ -126,7 +126,7 @@ max = 215
 
 # Idle macro watch
 # The testbench's own tests, with every leaf bank and level-1 macro failing on an enabled clock edge while the
-# block is idle. Only tests with idle windows of both kinds are listed (make bench-bank-watch-1.2 counts them).
+# block is idle. Only tests with idle windows of both kinds are listed (make bench-bank-watch counts them).
 [[extra_bench]]
 top = "hiz_bank_watch_tb"
 files = ["tb/hiz_model.sv", "tb/hiz_tb.sv", "tests/bench/hiz_bank_watch_tb.sv"]

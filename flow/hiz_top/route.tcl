@@ -1,5 +1,10 @@
 # Top-level routing
 
+# Pad only the ends that miss hold
+# On the global routes the hold repair otherwise pads port bits that already meet its margin (about 2,300 buffers),
+# and the detailed routes keep that slack.
+source $::env(PNR_HOOK_HOLD_MISSED)
+
 source flow/lib/stage.tcl
 set_thread_count $::env(NUM_CORES)
 

@@ -49,8 +49,9 @@ module hiz_slice #(
   logic         write_valid;
   logic [7:0]   write_address;
   logic [511:0] merged_quads;
+  logic [7:0]   write_banks;
 
-  logic         bank_enable;
+  logic [7:0]   bank_enable;
   logic         bank_write;
   logic [7:0]   bank_address;
   logic [511:0] bank_write_data;
@@ -125,6 +126,7 @@ module hiz_slice #(
   hiz_slice_flags u_flags (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (scan_en),
     .clear          (clear),
     .clear_pair     (head_quads[31:0]),
     .read           (read),
@@ -142,6 +144,7 @@ module hiz_slice #(
   ) u_merge (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (scan_en),
     .read           (read),
     .read_forward   (read_forward),
     .read_from_bank (bank_read),
@@ -154,7 +157,8 @@ module hiz_slice #(
     .merge_address  (merge_address),
     .write_valid    (write_valid),
     .write_address  (write_address),
-    .merged_quads   (merged_quads)
+    .merged_quads   (merged_quads),
+    .write_banks    (write_banks)
   );
 
   // Share bank port
@@ -171,18 +175,21 @@ module hiz_slice #(
     end
   end
 
-  assign bank_enable = write_valid || refill || bank_read;
+  // Write back only the banks whose quads the tile changes
+  // Every bank is still read, because the reduction takes the whole tile.
+  assign bank_enable = write_valid ? write_banks : {8{refill || bank_read}};
   assign bank_write = write_valid || refill;
 
   // Instantiate leaf banks
   for (genvar b = 0; b < 8; b++) begin : g_bank
     hiz_leaf_bank u_bank (
-      .clk        (clk),
-      .enable     (bank_enable),
-      .write      (bank_write),
-      .address    (bank_address),
-      .write_data (bank_write_data[64*b +: 64]),
-      .read_data  (bank_quads[64*b +: 64])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (bank_enable[b]),
+      .write       (bank_write),
+      .address     (bank_address),
+      .write_data  (bank_write_data[64*b +: 64]),
+      .read_data   (bank_quads[64*b +: 64])
     );
   end
 

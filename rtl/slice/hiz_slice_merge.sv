@@ -5,6 +5,7 @@ module hiz_slice_merge #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         read,
   input  logic         read_forward,
   input  logic         read_from_bank,
@@ -17,10 +18,12 @@ module hiz_slice_merge #(
   output logic [7:0]   merge_address,
   output logic         write_valid,
   output logic [7:0]   write_address,
-  output logic [511:0] merged_quads
+  output logic [511:0] merged_quads,
+  output logic [7:0]   write_banks
 );
 
   localparam int QUADS = 16;
+  localparam int BANKS = 8;
 
   // Only one lane per quad is built, which merges a tile in one cycle.
   if (LANES != QUADS) begin : g_lanes_check
@@ -32,8 +35,10 @@ module hiz_slice_merge #(
   logic [15:0]      merge_mask;
   logic [511:0]     merge_quads;
   logic [511:0]     result_quads;
+  logic [BANKS-1:0] operand_clock;
+  logic [BANKS-1:0] merged_clock;
 
-  // Register merge operands
+  // Follow the read into the merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
@@ -42,19 +47,51 @@ module hiz_slice_merge #(
     end
   end
 
-  // Each lane has its own copy of the entry selects to keep their fan-out off the merge loop.
-  always_ff @(posedge clk) begin
-    if (read) begin
-      lane_forward <= {LANES{read_forward}};
-      lane_from_bank <= {LANES{read_from_bank}};
-      merge_address <= read_address;
-      merge_mask <= read_mask;
-      merge_quads <= read_quads;
+  // Gate the operand and merged registers of each bank's two lanes
+  // The gates stand in for the load enables, which also keeps the enable mux off the merge loop.
+  for (genvar b = 0; b < BANKS; b++) begin : g_gate
+    hiz_clock_gate u_operand_gate (
+      .clock       (clk),
+      .enable      (read),
+      .test_enable (test_enable),
+      .gated_clock (operand_clock[b])
+    );
+
+    hiz_clock_gate u_merged_gate (
+      .clock       (clk),
+      .enable      (merge_valid),
+      .test_enable (test_enable),
+      .gated_clock (merged_clock[b])
+    );
+  end
+
+  // Register merge operands
+  always_ff @(posedge operand_clock[0]) begin
+    merge_address <= read_address;
+  end
+
+  always_ff @(posedge merged_clock[0]) begin
+    write_address <= merge_address;
+  end
+
+  // Mark the banks that the write must update
+  // A tile started from the CLEAR pair changes every quad, and any other tile only the quads that it covers.
+  for (genvar b = 0; b < BANKS; b++) begin : g_write
+    always_ff @(posedge merged_clock[b]) begin
+      write_banks[b] <= merge_mask[2*b] || merge_mask[2*b + 1] || (!lane_forward[2*b] && !lane_from_bank[2*b]);
     end
   end
 
   // Merge every quad
   for (genvar q = 0; q < LANES; q++) begin : g_lane
+    // Each lane has its own copy of the entry selects to keep their fan-out off the merge loop.
+    always_ff @(posedge operand_clock[q / 2]) begin
+      lane_forward[q] <= read_forward;
+      lane_from_bank[q] <= read_from_bank;
+      merge_mask[q] <= read_mask[q];
+      merge_quads[32*q +: 32] <= read_quads[32*q +: 32];
+    end
+
     hiz_slice_lane u_lane (
       .forward      (lane_forward[q]),
       .from_bank    (lane_from_bank[q]),
@@ -65,13 +102,10 @@ module hiz_slice_merge #(
       .quad_bound   (merge_quads[32*q +: 32]),
       .result_bound (result_quads[32*q +: 32])
     );
-  end
 
-  // Load merged register
-  always_ff @(posedge clk) begin
-    if (merge_valid) begin
-      merged_quads <= result_quads;
-      write_address <= merge_address;
+    // Load merged register
+    always_ff @(posedge merged_clock[q / 2]) begin
+      merged_quads[32*q +: 32] <= result_quads[32*q +: 32];
     end
   end
 

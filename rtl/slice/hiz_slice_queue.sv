@@ -24,72 +24,45 @@ module hiz_slice_queue (
   output logic         upd_credit
 );
 
-  localparam int DEPTH = 4;
-  localparam int POINTER_BITS = 2;
-  localparam logic [POINTER_BITS:0] FULL = 3'd4;
-
-  logic                    entry_clear    [DEPTH];
-  logic                    entry_complete [DEPTH];
-  logic                    entry_cleared  [DEPTH];
-  logic [7:0]              entry_address  [DEPTH];
-  logic [15:0]             entry_mask     [DEPTH];
-  logic [255:0]            entry_low      [DEPTH];
-  logic [255:0]            entry_high     [DEPTH];
-
-  logic [POINTER_BITS-1:0] head;
-  logic [POINTER_BITS-1:0] tail;
-  logic [POINTER_BITS-1:0] last;
-  logic [POINTER_BITS:0]   count;
-
-  assign last = tail - 1'b1;
+  // One entry is enough, because a tile is read at the latest in the cycle in which the next packet can arrive
+  // and a CLEAR comes only to an empty slice. The top still keeps four credits, which cover their return trip.
+  logic         entry_valid;
+  logic         entry_clear;
+  logic         entry_cleared;
+  logic [7:0]   entry_address;
+  logic [15:0]  entry_mask;
+  logic [255:0] entry_low;
+  logic [255:0] entry_high;
 
   // Track occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
-      count <= '0;
-    end else begin
-      if (push) begin
-        tail <= tail + 1'b1;
-      end
-      if (pop) begin
-        head <= head + 1'b1;
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+      entry_valid <= 1'b0;
+    end else if (push || pop) begin
+      entry_valid <= push;
     end
   end
 
   // Store beats
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_clear[tail] <= push_clear;
-      entry_complete[tail] <= push_clear;
-      entry_address[tail] <= push_address;
-      entry_mask[tail] <= push_mask;
-      entry_low[tail] <= push_quads;
+      entry_clear <= push_clear;
+      entry_address <= push_address;
+      entry_mask <= push_mask;
+      entry_low <= push_quads;
     end
     if (fill) begin
-      entry_complete[last] <= 1'b1;
-      entry_high[last] <= fill_quads;
+      entry_high <= fill_quads;
     end
   end
 
-  // Each entry tracks the cleared flag of its tile, so that the bank enable does not wait for a lookup of 256 flags.
-  // A CLEAR that takes effect sets every entry, because all entries left are behind it.
+  // The entry tracks the cleared flag of its tile, so that the bank enable does not wait for a lookup of 256 flags.
+  // Only the tile in the entry can be read while the entry is held, so a read drops the flag of an arriving tile alone.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (clear) begin
-        entry_cleared[i] <= 1'b1;
-      end else if (push && (tail == i[POINTER_BITS-1:0])) begin
-        entry_cleared[i] <= push_cleared && !(drop && (drop_address == push_address));
-      end else if (drop && (drop_address == entry_address[i])) begin
-        entry_cleared[i] <= 1'b0;
-      end
+    if (clear) begin
+      entry_cleared <= 1'b1;
+    end else if (push) begin
+      entry_cleared <= push_cleared && !(drop && (drop_address == push_address));
     end
   end
 
@@ -103,19 +76,19 @@ module hiz_slice_queue (
   end
 
   // Present head entry
-  assign head_valid = (count != '0);
-  assign head_clear = entry_clear[head];
-  assign head_cleared = entry_cleared[head];
-  assign head_address = entry_address[head];
-  assign head_mask = entry_mask[head];
-  assign head_quads[255:0] = entry_low[head];
+  assign head_valid = entry_valid;
+  assign head_clear = entry_clear;
+  assign head_cleared = entry_cleared;
+  assign head_address = entry_address;
+  assign head_mask = entry_mask;
+  assign head_quads[255:0] = entry_low;
 
-  // A tile read in the cycle after its first beat takes its second beat from the input register.
-  assign head_quads[511:256] = entry_complete[head] ? entry_high[head] : fill_quads;
+  // A second beat belongs to the tile in the entry, and a tile read in that cycle takes it from the input register.
+  assign head_quads[511:256] = fill ? fill_quads : entry_high;
 
   // Check queue protocol
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != FULL));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) (pop && !entry_complete[head]) |-> fill);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> (!entry_valid || pop));
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> entry_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) fill |-> (entry_valid && !entry_clear));
 
 endmodule

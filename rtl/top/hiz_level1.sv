@@ -2,6 +2,7 @@
 
 module hiz_level1 (
   input  logic             clock,
+  input  logic             test_enable,
   input  logic             reset,
   input  logic             clear,
   input  logic [3:0]       update_valid,
@@ -73,6 +74,7 @@ module hiz_level1 (
   for (genvar s = 0; s < 4; s++) begin : g_macro
     hiz_l1_ram u_ram (
       .clock         (clock),
+      .test_enable   (test_enable),
       .read_enable   (read_enable[s]),
       .read_address  (word),
       .read_data     (read_data[s]),

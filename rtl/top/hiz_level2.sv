@@ -10,12 +10,13 @@ module hiz_level2 (
   input  logic [3:0][31:0]  update_bound,
   output logic [31:0][31:0] blocks,
   output logic [31:0]       bin,
-  output logic [3:0]        hold_valid
+  output logic [1:0]        hold_after
 );
 
   localparam logic [31:0] FULL_RANGE = 32'hFFFF_0000;
 
   logic [3:0][4:0]  update_block;
+  logic [3:0]       hold_valid;
   logic [3:0][4:0]  hold_block;
   logic [3:0][31:0] hold_bound;
   logic [1:0]       hold_older;
@@ -107,6 +108,15 @@ module hiz_level2 (
   always_ff @(posedge clock) begin
     for (int p = 0; p < 2; p++) begin
       hold_older[p] <= keep[2 * p + 1] && load[2 * p];
+    end
+  end
+
+  // Flag a port that holds an update after this cycle
+  // A port serves one update a cycle, so any second update or held update waits.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      hold_after[p] = (3'(hold_valid[2 * p]) + 3'(hold_valid[2 * p + 1]) + 3'(update_valid[2 * p])
+                       + 3'(update_valid[2 * p + 1])) >= 3'd2;
     end
   end
 

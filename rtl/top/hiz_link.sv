@@ -24,6 +24,7 @@ module hiz_link (
   output logic               buffer_second,
   output logic               credit_ready,
   output logic               link_idle,
+  output logic               link_empty,
   output logic               pkt_valid,
   output logic [281:0]       pkt_data
 );
@@ -176,6 +177,9 @@ module hiz_link (
 
   // Count a tile as arrived once its update is in the top's update register
   assign link_idle = !buffer_waiting && !buffer_second && (credits == CREDITS) && (outstanding == 4'(update_arrived));
+
+  // Count a link as empty once its tiles have arrived, whatever credits are still out
+  assign link_empty = !buffer_waiting && !buffer_second && (outstanding == 4'(update_arrived));
 
   // Check the link rules
   a_start_free: assert property (@(posedge clock) disable iff (reset) start |-> credit_ready && !buffer_second);

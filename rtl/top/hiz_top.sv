@@ -55,6 +55,7 @@ module hiz_top (
   logic [3:0]              buffer_second;
   logic [3:0]              credit_ready;
   logic [3:0]              link_idle;
+  logic [3:0]              link_empty;
   logic [3:0]              pkt_valid;
   logic [3:0][281:0]       pkt_data;
 
@@ -96,7 +97,7 @@ module hiz_top (
 
   logic [31:0][31:0]       blocks;
   logic [31:0]             bin;
-  logic [3:0]              hold_valid;
+  logic [1:0]              hold_after;
 
   logic                    query_read;
   logic [1:0]              query_slice;
@@ -196,8 +197,8 @@ module hiz_top (
     .port_tile    (port_tile),
     .port_pair    (port_pair),
     .link_idle    (link_idle),
-    .update_valid (update_valid),
-    .hold_valid   (hold_valid),
+    .link_empty   (link_empty),
+    .hold_after   (hold_after),
     .clear_go     (clear_go),
     .clear_source (clear_source),
     .clear_ready  (clear_ready),
@@ -239,6 +240,7 @@ module hiz_top (
       .buffer_second  (buffer_second[s]),
       .credit_ready   (credit_ready[s]),
       .link_idle      (link_idle[s]),
+      .link_empty     (link_empty[s]),
       .pkt_valid      (pkt_valid[s]),
       .pkt_data       (pkt_data[s])
     );
@@ -375,6 +377,7 @@ module hiz_top (
   // Keep levels 1 and 2
   hiz_level1 u_level1 (
     .clock          (clock),
+    .test_enable    (scan_en),
     .reset          (reset),
     .clear          (clear_go),
     .update_valid   (update_valid),
@@ -400,7 +403,7 @@ module hiz_top (
     .update_bound   (update_bound),
     .blocks         (blocks),
     .bin            (bin),
-    .hold_valid     (hold_valid)
+    .hold_after     (hold_after)
   );
 
   // Answer queries
