@@ -12,8 +12,15 @@ space := $(empty) $(empty)
 comma := ,
 
 # Speed grade and build folder
-# GRADE is the core clock's frequency in MHz. Each grade builds in a folder of its own.
+# GRADE is the core clock's frequency in MHz, and its period is the one setting that differs between grades.
+# Each grade builds in a folder of its own. The constraints read the period from CORE_PERIOD_PS.
+GRADES = 1060 1150
 GRADE ?= 1060
+CORE_PERIOD_PS_1060 = 943.3
+CORE_PERIOD_PS_1150 = 869.6
+export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
+$(if $(CORE_PERIOD_PS),,$(error GRADE=$(GRADE) is not one of $(GRADES)))
+BENCH_PERIOD_NS := $(shell python3 -c "print(round($(CORE_PERIOD_PS) / 1000, 4))")
 BUILD := build/$(GRADE)
 $(shell [ -e $(BUILD) ] || mkdir -p $(BUILD))
 level_dir = $(BUILD)/$(1)
@@ -231,11 +238,11 @@ include mk/bench_seeds.mk
 
 # Function checks of both levels: bench on the RTL, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function-slice:
+function-slice: grade-designs
 	signoff run $(SLICE_SIGNOFF) -j $(NUM_CORES) --only $(FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/function_hiz_slice
 
-function-top:
+function-top: grade-designs
 	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) --only $(FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/function_hiz_top
 
@@ -274,10 +281,10 @@ SIGNOFF_STEPS := check-handoff test-check-handoff check-outline test-check-outli
   bench-drain-stream bench-gating test-bench-gating bench-bank-watch test-bench-bank-watch bench-links \
   test-bench-links inserted-cells test-inserted-cells test-inserted-goals power-breakdown formal-release
 SIGNOFF_ARGS ?=
-signoff-slice: views-slice
+signoff-slice: views-slice grade-designs
 	signoff run $(SLICE_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hiz_slice
 
-signoff-top: finish-top views-top
+signoff-top: finish-top views-top grade-designs
 	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hiz_top
 
 signoff:
@@ -310,3 +317,4 @@ clean:
 	rm -rf $(BUILD)
 
 include mk/releases.mk
+include mk/grades.mk

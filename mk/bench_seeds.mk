@@ -7,7 +7,7 @@ BENCH_SEEDS_DIR := $(or $(BUILD),build)/bench-seeds
 BENCH_SEEDS_DESIGN ?= designs/hiz_top.json
 BENCH_SEEDS_MIXED = $(shell seq 1 120)
 BENCH_SEEDS_RESET = $(shell seq 1 40)
-BENCH_SEEDS_PERIOD = 0.9433
+BENCH_SEEDS_PERIOD = $(BENCH_PERIOD_NS)
 
 $(BENCH_SEEDS_DIR)/files.f: $(BENCH_SEEDS_DESIGN) $(wildcard macros/*.sv)
 	mkdir -p $(BENCH_SEEDS_DIR)

@@ -53,7 +53,7 @@ bench-links:
 	$(call links_files,$(LINKS_BENCH))
 	@status=0; for run in $(LINKS_RUNS); do \
 	  name=$$(echo $$run | sed -e 's/+test=//' -e 's/,+seed=/_/'); log=$(LINKS_BENCH)/$$name.log; \
-	  if $(call sim_run,hiz_tb,$(LINKS_BENCH)/files.f,$$(echo $$run | tr ',' ' ') +period_ns=0.9433) > $$log 2>&1; then \
+	  if $(call sim_run,hiz_tb,$(LINKS_BENCH)/files.f,$$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; then \
 	    echo "bench-links: $$name done"; \
 	  else status=1; echo "bench-links: $$name FAIL: $$(grep -m1 -E 'BENCH FAIL|buffer holds|rror' $$log)"; fi; \
 	done; echo "bench-links: $(words $(LINKS_RUNS)) runs done"; \
@@ -63,11 +63,11 @@ bench-links:
 test-bench-links:
 	$(call links_files,$(LINKS_BENCH_TEST))
 	@$(call sim_run,hiz_tb --top link_monitor_fault,$(LINKS_BENCH_TEST)/files.f tests/cases/link_monitor_fault.sv,\
-	  +test=workload +period_ns=0.9433) > $(LINKS_BENCH_TEST)/fault.log 2>&1; status=$$?; \
+	  +test=workload +period_ns=$(BENCH_PERIOD_NS)) > $(LINKS_BENCH_TEST)/fault.log 2>&1; status=$$?; \
 	grep -m1 'buffer holds' $(LINKS_BENCH_TEST)/fault.log; \
 	if [ $$status -ne 0 ] && grep -q 'buffer holds 2 tiles' $(LINKS_BENCH_TEST)/fault.log; then \
 	  echo "test: PASS, the monitor failed on two tiles in one buffer"; else echo "test: FAIL, exit $$status"; exit 1; fi
-	@$(call sim_run,hiz_tb,$(LINKS_BENCH_TEST)/files.f,+test=latency +period_ns=0.9433) > $(LINKS_BENCH_TEST)/latency.log 2>&1
+	@$(call sim_run,hiz_tb,$(LINKS_BENCH_TEST)/files.f,+test=latency +period_ns=$(BENCH_PERIOD_NS)) > $(LINKS_BENCH_TEST)/latency.log 2>&1
 	@grep -v 'g_link\[3\].*outstanding' $(LINKS_BENCH_TEST)/latency.log > $(LINKS_BENCH_TEST)/cut.log
 	@python3 scripts/link_occupancy.py $(LINKS_BENCH_TEST)/cut.log; status=$$?; \
 	if [ $$status -ne 0 ]; then echo "test: PASS, the summary failed on a missing report"; \

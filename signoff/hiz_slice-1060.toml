@@ -12,14 +12,17 @@ gds = "build/1060/hiz_slice/final.gds"
 [[mode]]
 name = "func_on"
 sdc = ["constraints/hiz_slice/func_on.sdc"]
+vars = { CORE_PERIOD_PS = "943.3" }
 
 [[mode]]
 name = "func_off"
 sdc = ["constraints/hiz_slice/func_off.sdc"]
+vars = { CORE_PERIOD_PS = "943.3" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/hiz_slice/scan_shift.sdc"]
+vars = { CORE_PERIOD_PS = "943.3" }
 
 # Port budgets, derived from the floorplan in the link constraints
 [[timing.port]]

@@ -20,14 +20,17 @@ gds = "build/1060/hiz_top/final.gds"
 [[mode]]
 name = "func_on"
 sdc = ["constraints/hiz_top/func_on.sdc"]
+vars = { CORE_PERIOD_PS = "943.3" }
 
 [[mode]]
 name = "func_off"
 sdc = ["constraints/hiz_top/func_off.sdc"]
+vars = { CORE_PERIOD_PS = "943.3" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/hiz_top/scan_shift.sdc"]
+vars = { CORE_PERIOD_PS = "943.3" }
 
 # Ready outputs are registered at the pins, as the results are
 [[timing.port]]
