@@ -444,8 +444,8 @@ after the early port clock, scan and the clock gates.
      - minor
      - A monitor checks that nothing uses a gated macro's output after an
        edge of its clock without a read.
-     - ``make bench-gating-1.2``, and its fault case
-       ``make test-bench-gating-1.2``.
+     - ``make bench-gating``, and its fault case
+       ``make test-bench-gating``.
 
 Release 1.2 release runs
 ------------------------
@@ -482,7 +482,7 @@ finding below has its fix or its reason to stay.
      - The check reads each arc from its table, as the sign-off does, and
        prints the layout tool's reading with inputs that switch together
        as a note.
-     - Run flat_timing_3; ``make flat-timing-1.2`` and its fault case in
+     - Run flat_timing_3; ``make flat-timing`` and its fault case in
        run signoff_release_9.
    * - H12-3
      - Hold buffers that the routing stage put on the global routes stand
@@ -500,10 +500,10 @@ finding below has its fix or its reason to stay.
      - The top's views step redraws each obstruction over the bounding box
        as the two rectangles of the L that the final DEF gives as its die
        area, so every layer is free over the notch. ``make
-       check-outline-1.2`` fails an obstruction of the hand-off's abstract
+       check-outline`` fails an obstruction of the hand-off's abstract
        outside its GDS's die boundary. The macro's size stays the bounding
        box, as LEF requires.
-     - ``make check-outline-1.2`` and ``make test-check-outline-1.2`` (M3
+     - ``make check-outline`` and ``make test-check-outline`` (M3
        blocked over the notch again, 38,922.1 um2 outside, run
        outline_check_1); document Integration notes, section Outline and
        pins.
@@ -518,7 +518,7 @@ finding below has its fix or its reason to stay.
        write or read term dropped. The sign-off's proof takes any inputs,
        so it cannot set the mutant aside, and H12-7 gives the mutant a
        test.
-     - ``make formal-1.2`` and ``make test-formal-1.2`` (run
+     - ``make formal-proofs`` and ``make test-formal-proofs`` (run
        write_skip_proof_1), both in the release run.
    * - H12-6
      - A partition's timing views written with several corners loaded in
@@ -527,14 +527,14 @@ finding below has its fix or its reason to stay.
        of 1.2 differ by corner.
      - minor
      - None in the flow, which writes each corner's view in a session of
-       its own from an SDC without input drivers. ``make check-views-1.2``
+       its own from an SDC without input drivers. ``make check-views``
        fails a view whose clock-to-output does not grow from the fast
        corner to the slow one.
-     - ``make check-views-1.2`` and ``make test-check-views-1.2`` in
-       ``make own-checks-1.2``.
+     - ``make check-views`` and ``make test-check-views`` in
+       ``make own-checks``.
    * - H12-7
      - The bank-enable survivor of H12-5 has no test that the sign-off's
-       mutant build can run. The monitor of ``make bench-gating-1.2`` binds
+       mutant build can run. The monitor of ``make bench-gating`` binds
        into the slice and its bank wrapper, which that build flattens, so the
        sign-off counted the mutant as a survivor (25 of 30 against 26).
      - minor
@@ -545,7 +545,7 @@ finding below has its fix or its reason to stay.
        level-1 macro no read or write edge once queries have also been
        quiet for 8. The sign-off runs it as ``[[extra_bench]]`` of the 1.2
        top.
-     - ``make bench-bank-watch-1.2`` and ``make test-bench-bank-watch-1.2``
+     - ``make bench-bank-watch`` and ``make test-bench-bank-watch``
        (both faults caught in all six runs); the sign-off's mutants of the
        1.2 top, 26 of 30 caught with the bank-enable mutant failing every
        watched run (run bank_watch_1).

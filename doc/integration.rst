@@ -12,14 +12,14 @@ signoff_release_13 (``make signoff``). Its layouts and sign-off figures are
 those of the release run before it, signoff_release_9 (commit f71a26a), and
 each figure below comes from that run unless another run is named. Release 1.2 keeps the ports, their budgets
 and the power sequence of release 1.1, with narrower slices, a narrower
-outline and shorter scan chains in the slices. Release 1.1 can still be
-built and signed off with ``make signoff-1.1``.
+outline and shorter scan chains in the slices. Release 1.1 is rebuilt from
+its release commit with ``make release-rebuild RELEASE=1.1``.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels from the final databases
-into ``build/1.2/handoff/``, which is not kept in the repository. It builds
+into ``build/1060/handoff/``, which is not kept in the repository. It builds
 the layouts and their views first where they are missing or out of date, and
 it copies again only when a source or the commit has changed. Each file is
 named after its level (``hiz_top`` or ``hiz_slice``), corner (``slow``,
@@ -96,7 +96,7 @@ outline_check_1). The kit's
 technology LEF has no overlap layer to describe the L, so a tool that
 judges macro overlap by the size alone still sees the notch as taken.
 The GDS draws the L as its boundary shape, on layer 235/0, and ``make
-check-outline-1.2`` fails an obstruction that reaches outside it.
+check-outline`` fails an obstruction that reaches outside it.
 
 The final layout of run signoff_release_9 has 1,215 signal pins (the LEF of
 its hand-off, read back):
@@ -420,13 +420,13 @@ least one strap. The map below is the one that the flow writes
 
 The sign-off's drop analysis takes these bumps as its sources: 84 feed
 points on VDD, 84 on VDD_SW and 162 on VSS
-(``signoff/hiz_top-1.2.power.toml``, a copy of the flow's
+(``signoff/hiz_top.power.toml``, a copy of the flow's
 ``power_sources.toml``).
 
 Run signoff_release_9 gives 40.04 mW for each slice and 205.80 mW for the
 block with its four slices at the sustained full-rate workload. The
 currents above are these powers at 0.63 V, with the slices' 160.15 mW on
-VDD_SW and the remaining 45.65 mW on VDD (``make power-breakdown-1.2``).
+VDD_SW and the remaining 45.65 mW on VDD (``make power-breakdown``).
 These figures rest on the typical-only models of the two memory macros and
 on the specification's estimates of their power (1.8 mW a leaf bank,
 1.2 mW a level-1 macro), so they are estimates.
@@ -586,7 +586,7 @@ Every case drained in the same cycle as on the netlists of release 1.1
 was set. The longest drain, 14 cycles, comes from a stream into one slice
 on both ports, where a tile accepted in r waits behind three others for
 the same link. The testbench's ``drain_stream`` test on the RTL of release
-1.2 (``make bench-drain-stream-1.2``) found the same bound, r+14, for that
+1.2 (``make bench-drain-stream``) found the same bound, r+14, for that
 stream in each of four phases and for a burst of four tiles into each idle
 slice. A power-up always takes 267 cycles from ``pwr_req`` low to
 ``pwr_ack`` low.

@@ -481,13 +481,13 @@ with the recoveries below. It keeps the ports and their budgets, the locked
 limits, the three modes and their constraints, the clock uncertainty, the
 5% derates, the clocks, scan with every register on one of 34 chains, the
 UPF, the clamps and the power sequence, the drain bound and the drain cycles
-of release 1.1, the throughput and the latency. Release 1.1 stays buildable
-beside it (``make signoff-1.1``).
+of release 1.1, the throughput and the latency. Release 1.1 is rebuilt from
+its release commit (``make release-rebuild RELEASE=1.1``).
 
 The RTL of release 1.2 is frozen at commit 20ebfa0: the RTL of release 1.1
-with the patches ``10-slice-queue``, ``30-macro-clock-gates``,
-``31-slice-register-clock-gates`` and ``32-bank-enables`` of
-``release/1.2/patches``.
+with four changes, the one-tile slice queue, the macro clock gates, the slice
+register clock gates and the bank enables. They were kept as patches until
+release 1.3, which folds them into ``rtl/``.
 
 Cells added by the layout flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,7 +588,7 @@ Recoveries
 Each recovery below keeps everything listed at the head of this section.
 The savings are those measured on the 1.2 layouts, each named by its run.
 
-The slice's input queue holds one tile (``release/1.2/patches/10-slice-queue.patch``).
+The slice's input queue holds one tile (``rtl/slice/hiz_slice_queue.sv``).
 Its entry loads on every push, also at the edge at which its tile is read,
 which the full-rate row-major stream needs at every fourth edge, and a
 refill beat writes the banks from the beat register without entering the
@@ -711,7 +711,7 @@ specification gives the figure of release 1.1.
 The links' whole-tile buffers and beat registers stay as they are. Every one
 of them fills under the link rules, and the buffer holds a waiting tile for
 one cycle in about a quarter of the workload's cycles (run link_storage_1,
-``make formal-links-1.2``), so cutting it would cost throughput. Only eight
+``make formal-links``), so cutting it would cost throughput. Only eight
 counter bits of the four links never set, which is not worth a change.
 
 The slice's outline shrinks with its cells, and the top's L outline follows
@@ -721,7 +721,7 @@ repeaters of the long link wires, which the L outline sets, stay. The
 top's worst setup end is now the enable of a level-1 macro's read gate, a
 check that the macro gates bring in.
 
-The project's flat timing check of release 1.2 (``make flat-timing-1.2``)
+The project's flat timing check of release 1.2 (``make flat-timing``)
 reads every arc from its Liberty table, as the sign-off does. With the
 layout tool's default, which times the inputs of a gate that carry one
 signal as switching together, the flat reading of the slice's bound compare
