@@ -287,12 +287,30 @@ signoff-slice: views-slice grade-designs
 signoff-top: finish-top views-top grade-designs
 	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hiz_top
 
-signoff:
+signoff-grade:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: step $$step"; \
+	  echo "signoff $(GRADE): step $$step"; \
 	  $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff $(GRADE): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(GRADE): every step passed"
+
+# Both grades side by side, each with NUM_CORES threads and a log of its own, then the hand-off of both
+# The layouts of each grade repeat exactly at a fixed thread count, whatever runs beside them.
+.PHONY: signoff-grade signoff-grades
+signoff:
+	@$(MAKE) --no-print-directory signoff-grades; status=$$?; \
+	$(MAKE) --no-print-directory -k check-handoff-release test-check-handoff-release || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: both grades and the hand-off passed"; \
+	else echo "signoff: FAIL"; fi; exit $$status
+
+signoff-grades:
+	@mkdir -p build
+	@status=0; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > build/signoff_$$grade.log 2>&1 & \
+	done; for grade in $(GRADES); do wait -n || status=1; done; \
+	for grade in $(GRADES); do grep -E '^signoff [0-9]+: (step|failed|every)|^SIGNOFF' build/signoff_$$grade.log; done; \
+	exit $$status
 
 # Cells added by the layout flow, against the goals of each class
 inserted-cells test-inserted-cells test-inserted-goals: BUILD_DIR = $(BUILD)
@@ -318,3 +336,5 @@ clean:
 
 include mk/releases.mk
 include mk/grades.mk
+include mk/handoff_release.mk
+include mk/picture.mk
