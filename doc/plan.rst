@@ -730,3 +730,246 @@ case analysis, and read 184.8 ps short in ``func_off`` at the slow corner,
 where the slice's own sign-off reads +55.9 ps on the same path (run
 flat_timing_3). The check prints that default reading as a note beside its
 own.
+
+
+Release 1.3
+-----------
+
+Release 1.3 adds a 1.15 GHz speed grade (period 869.6 ps) beside the
+1.06 GHz part. Both grades are built from one source tree and one set of
+flow scripts, and the core clock's period is the one setting that differs
+between them. ``GRADE`` (1060 or 1150) sets the period that the constraints
+read from ``CORE_PERIOD_PS`` and a build folder of its own,
+``build/GRADE/``. The sign-off configurations of the 1.15 GHz grade are
+written from those of the 1.06 GHz part (``make grade-configs``). They pass
+the period to every mode, scale the scan budgets (a share of the period) and
+the workload power goals with the clock rate, and add a goal that holds the
+core clock's period to 0.8696 ns or less. ``make check-grade-configs``
+fails when a committed copy differs from what the script writes.
+
+The 1.06 GHz part keeps the requirements' targets as they are, and the
+1.15 GHz grade keeps every one of them apart from the period. Both grades
+keep the cycle behaviour at every port (the locked testbench passes
+unchanged, so the accept-to-visible latency stays at most 12 cycles, the
+merge with forwarding stays one cycle, the throughput stays two tiles a
+cycle and the drain stays within 14 cycles), the three modes, the port
+budgets in ps (420, 520, 470 and 380 ps), the uncertainty of 30 and 8 ps,
+the 5% OCV and every derate, the scan clock and every register on a chain,
+the UPF, the clamps and the power sequence, the 54% partition utilization,
+channels of at most 12 um, the L outline with its notch and pin edges, the
+bump pitch, an SLVT share of at most 28% at each level and the drop limits
+at the grade's own workload power.
+
+One source tree
+~~~~~~~~~~~~~~~
+
+Until release 1.2 the RTL was ``rtl/`` as frozen at release 1.0, with the
+1.1 patch and four 1.2 patches applied to a copy, and the flow was
+``flow/`` with some scripts replaced. Release 1.3 folds them in.
+``rtl/`` holds the RTL of release 1.2, ``flow/`` its scripts, and one
+Makefile builds it. The gate proof compares the gated flags and merge
+stage with their ungated forms, which ``formal/ungated/`` keeps. Earlier
+releases are rebuilt from their release commits with ``make
+release-rebuild RELEASE=1.0``, ``1.1`` or ``1.2``, which clones the
+commit into ``build/releases/`` and runs its own ``make signoff``.
+
+Before any timing change, the tree rebuilt the final DEFs of both levels of
+release 1.2 byte for byte at eight threads, and its sign-off figures equal
+those of run signoff_release_13 (run rebuild_1_2_1).
+
+The release 1.2 layouts at 869.6 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 1.15 GHz grade (869.6 ps) is planned from the RTL of release 1.2. Its
+routed layouts were timed at that period without any change (run
+period_869_1). Only the period moved. The uncertainties, the 5% derates, the
+10% macro derates, the modes and the port budgets in ps stayed as they are.
+Setup fails at the slow corner in ``func_on`` and ``func_off`` alone, by
+17.8 ps at the slice, 43.9 ps at the top and 52.3 ps flat. Hold, recovery,
+pulse width, scan shift and the typical and fast corners all pass. Every
+functional setup figure is 73.7 ps below release 1.2, and hold is
+unchanged.
+
+Failing classes
+^^^^^^^^^^^^^^^
+
+The flat check reads 1 to 16 ps below the level sign-offs on the same
+paths, so the slack to gain is the flat figure. Counts are endpoints at the
+slow corner, the flat count of a slice class covering all four slices.
+Figures on paths through a leaf bank or a level-1 macro rest on their
+typical-only models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints (level, flat)
+     - Worst slack, level and flat (ps)
+     - Cause
+     - To gain (ps)
+   * - level-1 read clock-gate enable and ``ren_in``
+     - 6, 8
+     - -43.9, -52.3
+     - The gate is clocked 65.8 ps before the launching register and needs
+       126.8 ps of setup, behind the refill select, the word select and the
+       cleared-flag lookup (17 cells).
+     - 52.3
+   * - crossbar to link register
+     - 12, 24
+     - -24.7, -40.9
+     - Logic depth with three selects of 18 to 27 loads (182 ps), and about
+       80 um of wire to the link registers of slices 2 and 3 on weak
+       drivers.
+     - 40.9
+   * - query read stage
+     - 5, 19
+     - -27.3, -37.5
+     - Logic depth: slice select, write-address compares and a 25-load
+       select in front of the bound mux.
+     - 37.5
+   * - slice reduction, first half
+     - 17, 148
+     - -17.8, -24.7
+     - Logic depth: four 16-bit minimum and maximum compares of a row in
+       one cycle (17 cells), and one hold buffer (49.1 ps) on the merged
+       register's output.
+     - 24.7
+   * - level 2 and bin recompute
+     - 16, 20
+     - -13.9, -20.9
+     - Logic depth: two 16-bit compares in series behind the port select
+       (20 cells).
+     - 20.9
+   * - footprint port input
+     - 1, 1
+     - -13.0, -16.3
+     - The 420 ps budget, a register clocked 29 ps before the mean arrival
+       and a 41.7 ps hold buffer.
+     - 16.3
+   * - query port inputs
+     - 4, 4
+     - -12.9, -14.4
+     - The 520 ps budget and 233.8 ps of hold buffers (8 per bit).
+     - 14.4
+   * - power handshake input
+     - 1, 1
+     - -4.6, -8.1
+     - The 380 ps budget and a 45.0 ps hold buffer that hold still needs.
+     - 8.1
+   * - leaf bank read to merge
+     - 2, 8
+     - -4.0, -7.3
+     - The bank's clock-to-output (239.8 ps with its 10% derate, an
+       estimate) and the lane's compare chain.
+     - 7.3
+
+The merge loop that the specification fixes at one cycle is not among them.
+The merged register through forwarding and the lane back to itself passes
+with +77.4 ps at the slice and +69.2 ps flat, and the CLEAR pair into the
+merge with +43.8 ps.
+
+Two effects run through every class. Hold buffers from hold repair sit on
+most failing paths, and wherever they do, the hold slack through them at
+the fast corner exceeds their delay there, except on the power handshake
+input. At the top the clock insertion of about 420 ps costs each
+register path 27 to 29 ps, because the 5% derates part launch and capture
+by 45 to 48 ps and the common path gives back 18.5 ps.
+
+The SLVT share is 4.13% in the slice and 4.20% at the top, against the
+specification's 28%. The cells on the failing paths are mostly RVT, and the
+kit's slow tables give SLVT about 37% less delay than RVT for the cells on
+these paths (an estimate from the tables).
+
+Two figures pass narrowly and need watching. The slice view's minimum
+period is 853.3 ps, which the top reads as +16.3 ps, while the slice's own
+sign-off, with derates, fails by 17.8 ps. The links into the slices beyond
+the notch pass flat with +14.1 ps (slice 3) and +29.1 ps (slice 2).
+
+Budgets at 869.6 ps
+^^^^^^^^^^^^^^^^^^^
+
+The slice's link budgets are set by the wires between the levels, not by
+the period. On the way in, a beat leaves the top's register 70 ps after the
+clock, crosses 290 ps of repeated wire and allows 50 ps of skew between the
+two trees, so it reaches the slice pin 410 ps after the mean clock edge. On
+the way out, an update crosses the same 290 ps, the clamp (30 ps) and the
+setup of the top's register (40 ps), with the same 50 ps of skew, so it must
+leave the slice pin 410 ps before the next edge. Both stay at 410 ps, and
+the slice's own share falls from 533.3 to 459.6 ps each way.
+
+The layouts of release 1.2 do not keep to the 410 ps on the way in. The
+table gives what the top delivers and needs at each slice, at the slow
+corner, against the top's mean register clock. The margin is the least, pin
+by pin, of what the slice takes at that pin (410 ps and its own slack)
+less what the top gives or needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Link in, latest arrival (ps)
+     - Least margin in (ps)
+     - Update out, time needed (ps)
+     - Least margin out (ps)
+   * - 0
+     - 472.0
+     - 16.6
+     - 424.1
+     - 173.7
+   * - 1
+     - 451.4
+     - 24.3
+     - 365.2
+     - 211.8
+   * - 2, beyond the notch corner
+     - 570.1
+     - 30.1
+     - 440.6
+     - 220.7
+   * - 3, beyond the notch corner
+     - 629.4
+     - 16.0
+     - 462.7
+     - 142.6
+
+To slice 3 the link register's clock-to-output is 145.6 ps and its wire
+451.6 ps, over about 271 um, of which 145 um lie east of the notch corner.
+Data bits arrive up to 219 ps after the budget and pass only because their
+paths inside the slice are short. ``pkt_valid`` arrives at 355 to 462 ps,
+where the slice takes 491.6 ps, and ``rst_n`` at 390 to 454 ps, where it
+takes 470.3 ps. When you set the budgets for the new grade, give the data
+bits and these two pins their own figures, or drive the link wires so that
+the 410 ps holds.
+
+The other budgets that follow the period are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 943.3 ps
+     - 869.6 ps
+   * - slice scan ports, 45% of the period
+     - 424.5 ps
+     - 391.3 ps
+   * - top scan ports in the functional modes, 40% of the period
+     - 377.3 ps
+     - 347.8 ps
+   * - ``rst_n`` to the reset synchronizer, one period
+     - 943.3 ps
+     - 869.6 ps
+   * - window for registers on port paths, 5% of the period
+     - 47.2 ps
+     - 43.5 ps
+
+The constraints compute the scan budgets from the period, but both sign-off
+configurations state them as 0.424 and 0.377 ns, which the new SDC no
+longer meets. Those figures must move with the period. The port registers'
+lead of 35 ps stays inside the narrower window. The reset path passes with
++841.7 ps.
+
+
+How the 1.15 GHz layouts close each class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+@FIXES@

@@ -80,3 +80,4 @@ flat_timing_5,5d60859,joint-input probe of the slice compare chain in func_on at
 signoff_release_12,582e663,make signoff from a clean checkout under an empty environment with every proof (release 1.2; every step of 25 passed; layouts of signoff_release_9; top LEF blocked over the L alone; slice OPEN on DRC tool row; top OPEN on DRC tool row and levels; not the release since the commit changed three release 1.1 sources and CI failed check-sources-1.1),29.8,0.0,12.8,0,668,155689,38059
 outline_check_1,cededb0,outline check of the top's LEF abstract against the GDS die boundary (20 layers blocked over the L alone; M3 over the notch fails with 38922.1 um2 outside),,,,,,,
 signoff_release_13,a4d871a,make signoff from a clean checkout under an empty environment with every proof (release 1.2; every step of 27 passed; layouts of signoff_release_9; top LEF blocked over the L alone and checked against the die outline; slice OPEN on DRC tool row; top OPEN on DRC tool row and levels),29.8,0.0,12.8,0,668,155689,38059
+period_869_1,a4d871a,release 1.2 layouts timed at 869.6 ps without rebuilding (slow func_on: slice -17.8 ps in 19 ends; top -43.9 ps in 45 ends; flat -52.3 ps; nine classes; hold unchanged),-52.3,-2528.0,12.5,,,,
