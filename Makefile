@@ -266,7 +266,8 @@ test-reset-x: $(XPROP)/files.f
 	else echo "test: FAIL, the reset check passed an unknown input"; exit 1; fi
 
 # Continuous integration
-CI_STEPS := check-tools function-slice function-top reset-x test-reset-x ci-slice ci-top
+CI_STEPS := check-tools check-grade-configs test-check-grade-configs function-slice function-top reset-x test-reset-x \
+  ci-slice ci-top
 ci: $(CI_STEPS)
 
 ci-steps:
@@ -314,7 +315,7 @@ signoff-grades:
 
 # Cells added by the layout flow, against the goals of each class
 inserted-cells test-inserted-cells test-inserted-goals: BUILD_DIR = $(BUILD)
-inserted-cells: INSERTED_CELLS_GOALS = --goals signoff/inserted_cells_goals.tsv
+inserted-cells: INSERTED_CELLS_GOALS = --goals signoff/inserted_cells_goals-$(GRADE).tsv
 
 # The goals must fail the census on a table of goals that the layouts cannot meet and on a class of no name
 .PHONY: test-inserted-goals
