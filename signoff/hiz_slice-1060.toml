@@ -94,3 +94,9 @@ max = 14500
 [[goal]]
 figure = "power_mw"
 max = 41
+
+# Drop at the grade's workload power
+# Each level keeps a tenth of its share of the drop (0.8%) in hand.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.72

@@ -96,6 +96,12 @@ max = 14500
 figure = "power_mw"
 max = 45
 
+# Drop at the grade's workload power
+# Each level keeps a tenth of its share of the drop (0.8%) in hand.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.72
+
 # Speed grade
 # The core clock's period may not slip above the grade's.
 [[goal]]

@@ -141,3 +141,9 @@ plusargs = [
   "+watch=idle +test=inphase",
   "+watch=idle +test=power"
 ]
+
+# Drop at the grade's workload power
+# Each level keeps a tenth of its share of the drop (1.6%) in hand.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.44

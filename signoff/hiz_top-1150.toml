@@ -143,6 +143,12 @@ plusargs = [
   "+watch=idle +test=power"
 ]
 
+# Drop at the grade's workload power
+# Each level keeps a tenth of its share of the drop (1.6%) in hand.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.44
+
 # Speed grade
 # The core clock's period may not slip above the grade's.
 [[goal]]
