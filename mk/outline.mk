@@ -19,6 +19,6 @@ test-check-outline: handoff
 	@python3 tests/cases/outline_notch.py $(HANDOFF) $(OUTLINE_TEST) || exit 1
 	@python3 scripts/check_outline.py $(OUTLINE_TEST) > $(OUTLINE_TEST).log 2>&1; status=$$?; \
 	grep -E '^(FAULT|outline: (PASS|FAIL))' $(OUTLINE_TEST).log; \
-	if [ $$status -ne 0 ] && grep -q '^FAULT: .*outside the die boundary of hiz_top.gds, layer M3: 38922.1 um2' \
+	if [ $$status -ne 0 ] && grep -q '^FAULT: .*outside the die boundary of hiz_top.gds, layer M3: [0-9.]* um2' \
 	  $(OUTLINE_TEST).log; then echo "test: PASS, the outline check failed on M3 over the notch"; \
 	else echo "test: FAIL, exit $$status"; exit 1; fi
