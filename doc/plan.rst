@@ -972,4 +972,104 @@ lead of 35 ps stays inside the narrower window. The reset path passes with
 How the 1.15 GHz layouts close each class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-@FIXES@
+The 1.15 GHz layouts come from the RTL and flow scripts of release 1.2
+with the core period set to 869.6 ps, and nothing else changed. Synthesis
+and every repair step read that period. Every endpoint that failed when the
+release 1.2 layouts were timed at 869.6 ps (run period_869_1) passes on the
+new layouts, none below +10 ps, at the slow corner in ``func_on`` (run
+period_869_2). The slice signs off with +24.1 ps, the top with +26.3 ps and
+the flat check with +22.5 ps. No RTL change and no change to the
+constraints was needed.
+
+The table gives, for each class, the cause, what the flow did at 869.6 ps,
+and the worst slack of the same endpoints before and after (level, then
+flat). Paths through a leaf bank or a level-1 macro rest on the macros'
+typical-only models, so their figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause at 869.6 ps on the release 1.2 layout
+     - Fix made by the flow at 869.6 ps
+     - Worst slack before, after (ps)
+     - What it keeps
+   * - level-1 read clock-gate enable and ``ren_in``
+     - The gate is clocked 65.8 ps before the launching register and needs
+       126.8 ps of setup behind 17 cells.
+     - The enable logic was rebuilt (15 cells, 10 SLVT) and is 115 ps
+       faster. The clock got worse, with the gate now 87.9 ps early.
+     - -43.9, -52.3 to +55.6, +44.5
+     - No hold buffer on the path. The class passes on logic speed alone.
+   * - crossbar to link register
+     - Logic depth with three high-fanout selects, and about 80 um of wire
+       on weak drivers.
+     - SLVT and wider drivers on the selects (96 ps less data delay), a
+       sharper D edge (30 ps less setup), 6 ps better clock.
+     - -24.7, -40.9 to +107.0, +80.5
+     - Three hold buffers (115 ps) instead of one, and more wire.
+   * - query read stage
+     - Logic depth with a 25-load select in front of the bound mux.
+     - 15 of 19 cells SLVT and the select restructured (163 ps less data
+       delay), against 23 ps of worse clock.
+     - -27.3, -37.5 to +104.9, +65.6
+     - Three hold buffers (69 ps).
+   * - slice reduction, first half
+     - Logic depth (17 cells, five ``OA332x1`` in series) and a 49.1 ps
+       hold buffer on the merged register's output.
+     - The hold buffer is gone and about 21 ps of logic was rebuilt, with
+       the chain still RVT. The clock lost 20 ps.
+     - -17.8, -24.7 to +30.1, +25.7
+     - The narrowest class after bank to merge. No LVT or SLVT on the chain.
+   * - level 2 and bin recompute
+     - Two 16-bit compares in series behind the port select (20 cells).
+     - Both hold buffers (80 ps) removed and the chain taken to LVT and
+       SLVT (143 ps less data delay), against 22 ps of worse clock.
+     - -13.9, -20.9 to +81.5, +70.4
+     - ``u_level2.blocks[980]`` now reads +35.9, +26.1.
+   * - footprint port input
+     - The fixed 420 ps budget, a register clocked 29 ps before the mean
+       arrival and a 41.7 ps hold buffer.
+     - The hold buffer is gone and the logic after the input buffer is all
+       SLVT (40 ps less data delay). The register's clock did not move.
+     - -13.0, -16.3 to +27.4, +30.2
+     - The budget and the early register, so little margin to spare.
+   * - query port inputs
+     - The fixed 520 ps budget and 233.8 ps of hold buffers (8 a bit).
+     - ``qry_index[0]`` keeps 3 of its 8 hold buffers and has an SLVT input
+       buffer (111 ps less data delay), although its register is clocked
+       17.5 ps earlier.
+     - -12.9, -14.4 to +35.0, +36.3
+     - ``qry_index[1]`` gained hold buffers (6, 192.5 ps) and sets the
+       top's WNS at +26.3 ps.
+   * - power handshake input
+     - The fixed 380 ps budget and a 45.0 ps hold buffer that hold needs.
+     - The five-input OR (77 ps) left the path (61 ps less data delay), and
+       setup fell by 6 ps.
+     - -4.6, -8.1 to +67.7, +70.1
+     - Two hold buffers (73 ps).
+   * - leaf bank read to merge
+     - The bank's clock-to-output (239.8 ps) and the lane's compare chain.
+     - LVT on the compare chain (47 ps less data delay) and 9 ps less
+       setup, against 8 ps of worse clock.
+     - -4.0, -7.3 to +43.9, +42.9
+     - The path from bank 5 into ``merged_quads[367]`` lost its SLVT cells
+       and sets the slice WNS (+24.1) and the flat WNS (+22.5).
+
+The three port classes met their fixed budgets inside the block. The
+reference register of the budgets arrives 5.1 ps earlier than on the
+release 1.2 layout, and no port register was given a later clock, so the
+gain came from fewer hold buffers and faster drivers and logic.
+
+The grade's repair spends more cells than release 1.2 does. The top holds
+5,614 SLVT logic cells (14.45%) against 1,599 (4.20%), under the 28% limit,
+and the slice holds 820 hold buffers against 489. Synthesis already picks
+more LVT and SLVT cells at 869.6 ps. Leakage at the new count was not
+measured.
+
+When you change the 1.15 GHz build, watch the two classes that the flow
+closed with the least room. These are the leaf bank read to merge, where
+the lane's chain can lose its fast cells from one build to the next, and
+the slice reduction, whose chain is still RVT and which gained mostly from
+a hold buffer that happened not to land on it. Both lie between +22 and
++31 ps flat, with 48 and 16 endpoints below +30 ps.
