@@ -15,7 +15,7 @@ comma := ,
 # GRADE is the core clock's frequency in MHz, and its period is the one setting that differs between grades.
 # Each grade builds in a folder of its own. The constraints read the period from CORE_PERIOD_PS.
 GRADES = 1060 1150
-GRADE ?= 1060
+export GRADE ?= 1060
 CORE_PERIOD_PS_1060 = 943.3
 CORE_PERIOD_PS_1150 = 869.6
 export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))

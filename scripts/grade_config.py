@@ -47,6 +47,7 @@ def main():
     text = "\n".join(lines)
     text = replace_exactly(text, f'name = "{level}-{BASE_GRADE}"', f'name = "{level}-{args.grade}"', 1, "name")
     text = text.replace(f"build/{BASE_GRADE}/", f"build/{args.grade}/")
+    text = text.replace(f"-{BASE_GRADE}.power.toml", f"-{args.grade}.power.toml")
     text = replace_exactly(text, f'design = "designs/{level}.json"',
                            f'design = "build/{args.grade}/designs/{level}.json"', 1, "design")
 

@@ -1,6 +1,6 @@
 # Sebastopol-HZ top level, 1.06 GHz grade
 
-include = ["signoff/hiz_top.limits.toml", "signoff/hiz_top.power.toml"]
+include = ["signoff/hiz_top.limits.toml", "signoff/hiz_top-1060.power.toml"]
 name = "hiz_top-1060"
 design = "designs/hiz_top.json"
 
@@ -108,7 +108,7 @@ reason = "bits 541:538 of a footprint packet are reserved and ignored by the spe
 
 # Bump feed points
 [[rebuilt]]
-committed = "signoff/hiz_top.power.toml"
+committed = "signoff/hiz_top-1060.power.toml"
 built = "build/1060/hiz_top/bumps/power_sources.toml"
 
 # Goals of release 1.2

@@ -1,7 +1,7 @@
 # Sebastopol-HZ top level, 1.15 GHz grade
 # Written by scripts/grade_config.py from signoff/hiz_top-1060.toml (make grade-configs); edit that file instead.
 
-include = ["signoff/hiz_top.limits.toml", "signoff/hiz_top.power.toml"]
+include = ["signoff/hiz_top.limits.toml", "signoff/hiz_top-1150.power.toml"]
 name = "hiz_top-1150"
 design = "build/1150/designs/hiz_top.json"
 
@@ -109,7 +109,7 @@ reason = "bits 541:538 of a footprint packet are reserved and ignored by the spe
 
 # Bump feed points
 [[rebuilt]]
-committed = "signoff/hiz_top.power.toml"
+committed = "signoff/hiz_top-1150.power.toml"
 built = "build/1150/hiz_top/bumps/power_sources.toml"
 
 # Goals of release 1.2

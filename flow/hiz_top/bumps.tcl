@@ -71,8 +71,8 @@ puts "bumps: [llength $bumps] bumps, $moved moved to the other power net"
 set map [open $outputs/bumps.csv w]
 puts $map "net,x_um,y_um,feed_points"
 set sources [open $outputs/power_sources.toml w]
-puts $sources "# Bump feed points of the top, written by flow/hiz_top/bumps.tcl;\
-  signoff/hiz_top.power.toml is a copy."
+puts $sources "# Bump feed points of the top at grade $::env(GRADE), written by flow/hiz_top/bumps.tcl;\
+  signoff/hiz_top-$::env(GRADE).power.toml is a copy."
 puts $sources "\n\[power\]"
 foreach net_name {VDD VDD_SW VSS} {
   set entries {}

@@ -328,7 +328,7 @@ for {set i 0} {$i < $columns} {incr i} {
 set bump_file [open $results/bumps.csv w]
 puts $bump_file "net,x_um,y_um,feed_points"
 set sources_file [open $results/power_sources.toml w]
-puts $sources_file "# Bump feed points of the top, written by flow/hiz_top/pdn.tcl; signoff/hiz_top.power.toml is a copy."
+puts $sources_file "# Bump feed points of the grid step, before flow/hiz_top/bumps.tcl moves each bump that feeds nothing."
 puts $sources_file ""
 puts $sources_file "\[power\]"
 foreach net_name {VDD VDD_SW VSS} {

@@ -1,4 +1,4 @@
-# Bump feed points of the release 1.2 top, written by release/1.2/flow/hiz_top/bumps.tcl; signoff/hiz_top-1.2.power.toml is a copy.
+# Bump feed points of the top at grade 1150, written by flow/hiz_top/bumps.tcl; signoff/hiz_top-1150.power.toml is a copy.
 
 [power]
 sources.VDD = [
@@ -88,12 +88,12 @@ sources.VDD = [
   ["M9", 321.080, 24.000]
 ]
 sources.VDD_SW = [
-  ["M9", 96.320, 258.000],
-  ["M9", 96.320, 264.000],
-  ["M9", 96.320, 270.000],
-  ["M9", 96.320, 354.000],
-  ["M9", 96.320, 360.000],
-  ["M9", 96.320, 366.000],
+  ["M9", 96.464, 258.000],
+  ["M9", 96.464, 264.000],
+  ["M9", 96.464, 270.000],
+  ["M9", 96.464, 354.000],
+  ["M9", 96.464, 360.000],
+  ["M9", 96.464, 366.000],
   ["M9", 43.040, 306.000],
   ["M9", 43.040, 312.000],
   ["M9", 43.040, 318.000],
@@ -106,72 +106,72 @@ sources.VDD_SW = [
   ["M9", 37.040, 402.000],
   ["M9", 37.040, 408.000],
   ["M9", 37.040, 414.000],
-  ["M9", 144.320, 306.000],
-  ["M9", 144.320, 312.000],
-  ["M9", 144.320, 318.000],
-  ["M9", 138.320, 306.000],
-  ["M9", 138.320, 312.000],
-  ["M9", 138.320, 318.000],
-  ["M9", 132.320, 306.000],
-  ["M9", 132.320, 312.000],
-  ["M9", 132.320, 318.000],
-  ["M9", 144.320, 402.000],
-  ["M9", 144.320, 408.000],
-  ["M9", 144.320, 414.000],
-  ["M9", 138.320, 402.000],
-  ["M9", 138.320, 408.000],
-  ["M9", 138.320, 414.000],
-  ["M9", 132.320, 402.000],
-  ["M9", 132.320, 408.000],
-  ["M9", 132.320, 414.000],
-  ["M9", 191.648, 66.000],
-  ["M9", 191.648, 72.000],
-  ["M9", 191.648, 78.000],
-  ["M9", 185.648, 66.000],
-  ["M9", 185.648, 72.000],
-  ["M9", 185.648, 78.000],
-  ["M9", 191.648, 162.000],
-  ["M9", 191.648, 168.000],
-  ["M9", 191.648, 174.000],
-  ["M9", 185.648, 162.000],
-  ["M9", 185.648, 168.000],
-  ["M9", 185.648, 174.000],
-  ["M9", 239.648, 114.000],
-  ["M9", 239.648, 120.000],
-  ["M9", 239.648, 126.000],
-  ["M9", 233.648, 114.000],
-  ["M9", 233.648, 120.000],
-  ["M9", 233.648, 126.000],
-  ["M9", 227.648, 114.000],
-  ["M9", 227.648, 120.000],
-  ["M9", 227.648, 126.000],
-  ["M9", 286.976, 66.000],
-  ["M9", 286.976, 72.000],
-  ["M9", 286.976, 78.000],
-  ["M9", 280.976, 66.000],
-  ["M9", 280.976, 72.000],
-  ["M9", 280.976, 78.000],
-  ["M9", 274.976, 66.000],
-  ["M9", 274.976, 72.000],
-  ["M9", 274.976, 78.000],
-  ["M9", 286.976, 162.000],
-  ["M9", 286.976, 168.000],
-  ["M9", 286.976, 174.000],
-  ["M9", 280.976, 162.000],
-  ["M9", 280.976, 168.000],
-  ["M9", 280.976, 174.000],
-  ["M9", 274.976, 162.000],
-  ["M9", 274.976, 168.000],
-  ["M9", 274.976, 174.000],
-  ["M9", 334.976, 114.000],
-  ["M9", 334.976, 120.000],
-  ["M9", 334.976, 126.000],
-  ["M9", 328.976, 114.000],
-  ["M9", 328.976, 120.000],
-  ["M9", 328.976, 126.000],
-  ["M9", 322.976, 114.000],
-  ["M9", 322.976, 120.000],
-  ["M9", 322.976, 126.000]
+  ["M9", 144.464, 306.000],
+  ["M9", 144.464, 312.000],
+  ["M9", 144.464, 318.000],
+  ["M9", 138.464, 306.000],
+  ["M9", 138.464, 312.000],
+  ["M9", 138.464, 318.000],
+  ["M9", 132.464, 306.000],
+  ["M9", 132.464, 312.000],
+  ["M9", 132.464, 318.000],
+  ["M9", 144.464, 402.000],
+  ["M9", 144.464, 408.000],
+  ["M9", 144.464, 414.000],
+  ["M9", 138.464, 402.000],
+  ["M9", 138.464, 408.000],
+  ["M9", 138.464, 414.000],
+  ["M9", 132.464, 402.000],
+  ["M9", 132.464, 408.000],
+  ["M9", 132.464, 414.000],
+  ["M9", 191.888, 66.000],
+  ["M9", 191.888, 72.000],
+  ["M9", 191.888, 78.000],
+  ["M9", 185.888, 66.000],
+  ["M9", 185.888, 72.000],
+  ["M9", 185.888, 78.000],
+  ["M9", 191.888, 162.000],
+  ["M9", 191.888, 168.000],
+  ["M9", 191.888, 174.000],
+  ["M9", 185.888, 162.000],
+  ["M9", 185.888, 168.000],
+  ["M9", 185.888, 174.000],
+  ["M9", 239.888, 114.000],
+  ["M9", 239.888, 120.000],
+  ["M9", 239.888, 126.000],
+  ["M9", 233.888, 114.000],
+  ["M9", 233.888, 120.000],
+  ["M9", 233.888, 126.000],
+  ["M9", 227.888, 114.000],
+  ["M9", 227.888, 120.000],
+  ["M9", 227.888, 126.000],
+  ["M9", 287.312, 66.000],
+  ["M9", 287.312, 72.000],
+  ["M9", 287.312, 78.000],
+  ["M9", 281.312, 66.000],
+  ["M9", 281.312, 72.000],
+  ["M9", 281.312, 78.000],
+  ["M9", 275.312, 66.000],
+  ["M9", 275.312, 72.000],
+  ["M9", 275.312, 78.000],
+  ["M9", 287.312, 162.000],
+  ["M9", 287.312, 168.000],
+  ["M9", 287.312, 174.000],
+  ["M9", 281.312, 162.000],
+  ["M9", 281.312, 168.000],
+  ["M9", 281.312, 174.000],
+  ["M9", 275.312, 162.000],
+  ["M9", 275.312, 168.000],
+  ["M9", 275.312, 174.000],
+  ["M9", 335.312, 114.000],
+  ["M9", 335.312, 120.000],
+  ["M9", 335.312, 126.000],
+  ["M9", 329.312, 114.000],
+  ["M9", 329.312, 120.000],
+  ["M9", 329.312, 126.000],
+  ["M9", 323.312, 114.000],
+  ["M9", 323.312, 120.000],
+  ["M9", 323.312, 126.000]
 ]
 sources.VSS = [
   ["M9", 48.080, 66.000],
@@ -261,79 +261,79 @@ sources.VSS = [
   ["M9", 132.080, 162.000],
   ["M9", 132.080, 168.000],
   ["M9", 132.080, 174.000],
-  ["M9", 141.320, 258.000],
-  ["M9", 141.320, 264.000],
-  ["M9", 141.320, 270.000],
-  ["M9", 135.320, 258.000],
-  ["M9", 135.320, 264.000],
-  ["M9", 135.320, 270.000],
-  ["M9", 129.320, 258.000],
-  ["M9", 129.320, 264.000],
-  ["M9", 129.320, 270.000],
-  ["M9", 141.320, 354.000],
-  ["M9", 141.320, 360.000],
-  ["M9", 141.320, 366.000],
-  ["M9", 135.320, 354.000],
-  ["M9", 135.320, 360.000],
-  ["M9", 135.320, 366.000],
-  ["M9", 129.320, 354.000],
-  ["M9", 129.320, 360.000],
-  ["M9", 129.320, 366.000],
+  ["M9", 141.464, 258.000],
+  ["M9", 141.464, 264.000],
+  ["M9", 141.464, 270.000],
+  ["M9", 135.464, 258.000],
+  ["M9", 135.464, 264.000],
+  ["M9", 135.464, 270.000],
+  ["M9", 129.464, 258.000],
+  ["M9", 129.464, 264.000],
+  ["M9", 129.464, 270.000],
+  ["M9", 141.464, 354.000],
+  ["M9", 141.464, 360.000],
+  ["M9", 141.464, 366.000],
+  ["M9", 135.464, 354.000],
+  ["M9", 135.464, 360.000],
+  ["M9", 135.464, 366.000],
+  ["M9", 129.464, 354.000],
+  ["M9", 129.464, 360.000],
+  ["M9", 129.464, 366.000],
   ["M9", 192.080, 18.000],
   ["M9", 192.080, 24.000],
   ["M9", 186.080, 18.000],
   ["M9", 186.080, 24.000],
   ["M9", 180.080, 18.000],
   ["M9", 180.080, 24.000],
-  ["M9", 188.648, 114.000],
-  ["M9", 188.648, 120.000],
-  ["M9", 188.648, 126.000],
-  ["M9", 236.648, 66.000],
-  ["M9", 236.648, 72.000],
-  ["M9", 236.648, 78.000],
-  ["M9", 230.648, 66.000],
-  ["M9", 230.648, 72.000],
-  ["M9", 230.648, 78.000],
-  ["M9", 224.648, 66.000],
-  ["M9", 224.648, 72.000],
-  ["M9", 224.648, 78.000],
-  ["M9", 236.648, 162.000],
-  ["M9", 236.648, 168.000],
-  ["M9", 236.648, 174.000],
-  ["M9", 230.648, 162.000],
-  ["M9", 230.648, 168.000],
-  ["M9", 230.648, 174.000],
-  ["M9", 224.648, 162.000],
-  ["M9", 224.648, 168.000],
-  ["M9", 224.648, 174.000],
+  ["M9", 188.888, 114.000],
+  ["M9", 188.888, 120.000],
+  ["M9", 188.888, 126.000],
+  ["M9", 236.888, 66.000],
+  ["M9", 236.888, 72.000],
+  ["M9", 236.888, 78.000],
+  ["M9", 230.888, 66.000],
+  ["M9", 230.888, 72.000],
+  ["M9", 230.888, 78.000],
+  ["M9", 224.888, 66.000],
+  ["M9", 224.888, 72.000],
+  ["M9", 224.888, 78.000],
+  ["M9", 236.888, 162.000],
+  ["M9", 236.888, 168.000],
+  ["M9", 236.888, 174.000],
+  ["M9", 230.888, 162.000],
+  ["M9", 230.888, 168.000],
+  ["M9", 230.888, 174.000],
+  ["M9", 224.888, 162.000],
+  ["M9", 224.888, 168.000],
+  ["M9", 224.888, 174.000],
   ["M9", 288.080, 18.000],
   ["M9", 288.080, 24.000],
   ["M9", 282.080, 18.000],
   ["M9", 282.080, 24.000],
   ["M9", 276.080, 18.000],
   ["M9", 276.080, 24.000],
-  ["M9", 283.976, 114.000],
-  ["M9", 283.976, 120.000],
-  ["M9", 283.976, 126.000],
-  ["M9", 277.976, 114.000],
-  ["M9", 277.976, 120.000],
-  ["M9", 277.976, 126.000],
-  ["M9", 331.976, 66.000],
-  ["M9", 331.976, 72.000],
-  ["M9", 331.976, 78.000],
-  ["M9", 325.976, 66.000],
-  ["M9", 325.976, 72.000],
-  ["M9", 325.976, 78.000],
-  ["M9", 319.976, 66.000],
-  ["M9", 319.976, 72.000],
-  ["M9", 319.976, 78.000],
-  ["M9", 331.976, 162.000],
-  ["M9", 331.976, 168.000],
-  ["M9", 331.976, 174.000],
-  ["M9", 325.976, 162.000],
-  ["M9", 325.976, 168.000],
-  ["M9", 325.976, 174.000],
-  ["M9", 319.976, 162.000],
-  ["M9", 319.976, 168.000],
-  ["M9", 319.976, 174.000]
+  ["M9", 284.312, 114.000],
+  ["M9", 284.312, 120.000],
+  ["M9", 284.312, 126.000],
+  ["M9", 278.312, 114.000],
+  ["M9", 278.312, 120.000],
+  ["M9", 278.312, 126.000],
+  ["M9", 332.312, 66.000],
+  ["M9", 332.312, 72.000],
+  ["M9", 332.312, 78.000],
+  ["M9", 326.312, 66.000],
+  ["M9", 326.312, 72.000],
+  ["M9", 326.312, 78.000],
+  ["M9", 320.312, 66.000],
+  ["M9", 320.312, 72.000],
+  ["M9", 320.312, 78.000],
+  ["M9", 332.312, 162.000],
+  ["M9", 332.312, 168.000],
+  ["M9", 332.312, 174.000],
+  ["M9", 326.312, 162.000],
+  ["M9", 326.312, 168.000],
+  ["M9", 326.312, 174.000],
+  ["M9", 320.312, 162.000],
+  ["M9", 320.312, 168.000],
+  ["M9", 320.312, 174.000]
 ]
