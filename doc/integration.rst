@@ -7,19 +7,25 @@ partitions already placed inside it. The top stays on VDD and keeps
 answering queries, and the slices sit on the switched supply VDD_SW, which
 your power manager may remove after a handshake.
 
-The notes describe release 1.2, built from commit a4d871a in its release run
-signoff_release_13 (``make signoff``). Its layouts and sign-off figures are
-those of the release run before it, signoff_release_9 (commit f71a26a), and
-each figure below comes from that run unless another run is named. Release 1.2 keeps the ports, their budgets
-and the power sequence of release 1.1, with narrower slices, a narrower
-outline and shorter scan chains in the slices. Release 1.1 is rebuilt from
-its release commit with ``make release-rebuild RELEASE=1.1``.
+The notes describe release 1.3, which comes in two speed grades from one
+source tree: the 1.06 GHz part (period 943.3 ps) and the 1.15 GHz grade
+(869.6 ps). Both have the same RTL, ports, budgets in ps, modes and power
+sequence, and the same cycle behaviour at every port. Each grade has its
+own layouts, because synthesis and every repair step read the period. The
+layouts of the 1.06 GHz part are those of release 1.2 (commit a4d871a), byte
+for byte, so the figures below, which come from its release run
+signoff_release_9 unless another run is named, hold for it unchanged. The
+section Speed grades gives the figures of the 1.15 GHz grade. Earlier
+releases are rebuilt from their release commits with ``make
+release-rebuild RELEASE=1.0``, ``1.1`` or ``1.2``.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels from the final databases
-into ``build/1060/handoff/``, which is not kept in the repository. It builds
+into ``build/GRADE/handoff/``, which is not kept in the repository, and
+``make check-handoff-release`` puts both grades' folders side by side in
+``build/handoff/1060/`` and ``build/handoff/1150/``. It builds
 the layouts and their views first where they are missing or out of date, and
 it copies again only when a source or the commit has changed. Each file is
 named after its level (``hiz_top`` or ``hiz_slice``), corner (``slow``,
@@ -236,8 +242,8 @@ the clamps and the slice reset are also held at their off values.
 Clocks and reset
 ----------------
 
-Drive ``clk`` at 1.06 GHz (943.3 ps) and ``scan_clk`` at up to 100 MHz for
-shift. The clocks are asynchronous to each other and must never run
+Drive ``clk`` at 1.06 GHz (943.3 ps), or at up to 1.15 GHz (869.6 ps) for
+the faster grade, and ``scan_clk`` at up to 100 MHz for shift. The clocks are asynchronous to each other and must never run
 together while ``scan_en`` changes. Hold ``rst_n`` low for at least 8
 cycles of a running ``clk``. It may be asserted at any time and is released
 inside the block through a two-stage synchronizer.

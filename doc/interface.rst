@@ -36,7 +36,8 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - core clock, 943.3 ps (1.06 GHz)
+     - core clock, 943.3 ps (1.06 GHz), or 869.6 ps (1.15 GHz) for the
+       faster speed grade
    * - ``scan_clk``
      - in
      - 1
