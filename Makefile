@@ -300,7 +300,8 @@ signoff-grade:
 # The layouts of each grade repeat exactly at a fixed thread count, whatever runs beside them.
 .PHONY: signoff-grade signoff-grades
 signoff:
-	@$(MAKE) --no-print-directory signoff-grades; status=$$?; \
+	@$(MAKE) --no-print-directory -k check-grade-configs test-check-grade-configs; status=$$?; \
+	$(MAKE) --no-print-directory signoff-grades || status=1; \
 	$(MAKE) --no-print-directory -k check-handoff-release test-check-handoff-release || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: both grades and the hand-off passed"; \
 	else echo "signoff: FAIL"; fi; exit $$status
@@ -314,7 +315,7 @@ signoff-grades:
 	exit $$status
 
 # Cells added by the layout flow, against the goals of each class
-inserted-cells test-inserted-cells test-inserted-goals: BUILD_DIR = $(BUILD)
+inserted-cells test-inserted-cells test-inserted-goals before-repair-top before-repair-slice place-buffers-top port-gates-top: BUILD_DIR = $(BUILD)
 inserted-cells: INSERTED_CELLS_GOALS = --goals signoff/inserted_cells_goals-$(GRADE).tsv
 
 # The goals must fail the census on a table of goals that the layouts cannot meet and on a class of no name

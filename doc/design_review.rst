@@ -549,3 +549,238 @@ finding below has its fix or its reason to stay.
        (both faults caught in all six runs); the sign-off's mutants of the
        1.2 top, 26 of 30 caught with the bank-enable mutant failing every
        watched run (run bank_watch_1).
+
+Release 1.3 review
+------------------
+
+The release 1.3 plan (two speed grades from one tree) was reviewed against the
+requirements by a reviewer who had no part in it, and worked through on the
+first 1.15 GHz layouts and the 1.06 GHz layouts of the tree. Each row gives the case, its severity, the fix
+or the reason for none, and the run that shows it. Figures on paths through a
+leaf bank or a level-1 macro rest on their typical-only models and are
+estimates. Quick sign-off figures were read from the timing-only sign-off
+reports that stand beside the frozen 1.15 GHz layouts, and were not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R13-1
+     - A path retimed to close the 1.15 GHz grade would move a register of
+       the merge and forwarding loop or of the leaf write-back, and break
+       the one-cycle merge. The plan claims no RTL change. The claim holds.
+       ``rtl/`` equals the patched release 1.2 source with no difference,
+       synthesis keeps every register, and both grades' final netlists hold
+       the same 2,420 sequential cells and clock gates in the slice and
+       6,970 at the top, name for name. In the flat netlist of the grade at
+       the slow corner the merged register passes through forwarding back
+       to itself with +54.7 ps (1.06 GHz: +142.9 ps), the CLEAR pair into
+       the merge with +58.6 ps, bank read data into the merge with
+       +22.5 ps (an estimate) and the write-back to the bank write data
+       with +393.9 ps. At the fast corner the loop holds with +14.8 ps and
+       the write-back with +29.4 ps.
+     - none
+     - None needed, because no register moved and every path of the loop
+       passes at 869.6 ps.
+     - ``make flat-timing GRADE=1150``: PASS, slow ``func_on`` setup
+       +22.5 ps. Path queries of the same flat setup for the loop, the
+       write-back and the gates (not a make target).
+   * - R13-2
+     - At 869.6 ps a clock-gate enable misses its setup, so a gate opens a
+       cycle late or clips a pulse, or the gating proofs no longer describe
+       the netlist. On the release 1.2 layouts the level-1 read gate
+       enables failed by 52.3 ps flat. On the 1.15 GHz layouts every
+       enable passes. Flat at the slow corner: level-1 read gates
+       +44.5 ps (1.06 GHz: +21.4 ps), level-1 write gates +307.7 ps,
+       slice gates at the top +106.3 ps, port gates +416.8 ps, leaf bank
+       gates +121.5 ps and slice register gates +134.4 ps. Flat hold at the
+       fast corner is at least +52.1 ps on every gate. The quick sign-off
+       reads +55.6 ps at the top's read gates and +88.6 ps at the slice's
+       register gates. The proofs read ``rtl/``, which is the same for both
+       grades.
+     - none
+     - None needed.
+     - ``make flat-timing GRADE=1150`` with the gate queries of R13-1.
+       ``make bench-gating GRADE=1150``: PASS, 169 runs at 0.8696 ns.
+       ``make test-bench-gating GRADE=1150``: PASS, every fault caught.
+       ``make formal-proofs GRADE=1150``: 12 of 12 tasks PASS (the gate
+       proofs ``flags`` in 14 s and ``merge`` in 206 s), and ``make
+       test-formal-proofs GRADE=1150``: 15 of 15 fault tasks FAIL.
+   * - R13-3
+     - Hold at the fast corner is thinner in the 1.15 GHz grade than in the
+       1.06 GHz part. Flat hold reads +8.4 ps in ``func_on`` and
+       ``func_off`` and +7.6 ps in ``scan_shift`` (1.06 GHz: +14.1 and
+       +13.1 ps), all on the footprint port registers of ``u_port1`` fed
+       from ``fp1_data``. The flat view sets the input budget at the mean
+       clock arrival of every core clock sink, slices included (232.9 ps),
+       and the 1.15 GHz tree clocks these port registers 17.2 ps after it
+       (1.06 GHz: 6.0 ps) behind the same 41.6 ps of input and hold
+       buffers. The top's hold ECO reads 14.3 ps in the layout's own timing
+       and the quick sign-off +12.6 ps (+11.7 ps in ``scan_shift``), so the
+       ECO's 14 ps margin does not reach the flat reading. The levels pass
+       (slice +13.2 ps in the quick sign-off). The plan's "hold is
+       unchanged" holds for the 1.2 layouts alone.
+     - minor
+     - None in the layouts, since the flat check passes. Reading the hold
+       ECO's port inputs against the flat reference is left for a later
+       release, and the README gives the flat hold of each grade.
+     - ``make flat-timing GRADE=1150`` and ``GRADE=1060`` (both PASS, fast
+       hold +8.4 / +7.6 ps and +14.1 / +13.1 ps).
+   * - R13-4
+     - A register of the 1.15 GHz layouts is left off its chain, or a
+       chain breaks. Every scan flop is on a chain. The slice has 2,387 in
+       six chains (397 and five of 398), and the top 6,954 in ten chains
+       plus the 24 slice chains. Every chain delivers its pattern, the 26
+       power-control flops rise and fall during shift and every slice reset
+       stays high. The two flops of the reset synchronizer are not scan
+       flops, in both grades as in release 1.2, so "every register on a
+       chain" in the plan holds for all registers but those two.
+     - none
+     - None needed. The plan names the two reset synchronizer flops as the
+       registers outside the chains.
+     - ``make netlist-sims GRADE=1150``: ``scan-shift-slice`` and
+       ``scan-shift-top`` PASS, and each cut case fails its one chain.
+   * - R13-5
+     - A CLEAR in flight when ``pwr_req`` rises is lost, or the drain of
+       the 1.15 GHz netlists runs past r+14. The four-state power-down
+       bench of the grade's netlists drains with a CLEAR behind a
+       one-slice stream in r+11 (``pwr_ack`` at r+15) and with a CLEAR
+       alone, and its longest drain is r+14 (worst case 3, one-slice
+       stream). The sequence differs from the interface specification
+       nowhere. On the RTL at 0.8696 ns the longest drain is also r+14.
+     - none
+     - None needed.
+     - ``make power-down-top GRADE=1150`` (in ``make netlist-sims``): PASS.
+       ``make bench-drain-stream GRADE=1150``: PASS, r+14. The sign-off's
+       gate-level runs of ``clear`` and ``drain`` on the 1.15 GHz netlists
+       were not run.
+   * - R13-6
+     - After power-down and refill at the 1.15 GHz netlists an always-on
+       flop or a top output goes unknown, or the refilled leaf differs from
+       the model. With 6,956 always-on flops watched and 9,548 slice flops
+       forced unknown, no output and no always-on flop went unknown in any
+       cycle, 2,975 tiles and 5,801 answers were checked with no failure,
+       and the refilled leaf matches the model. The fault case fails on the
+       upset flop.
+     - none
+     - None needed.
+     - ``make power-down-top`` and ``make test-power-down-top`` with
+       ``GRADE=1150``: both PASS (simulator 179 s).
+   * - R13-7
+     - The grades do not share an outline. The floorplan sizes the slice
+       from each grade's synthesis, so the 1.15 GHz slice is 79.380 um
+       wide against 79.272 um, and the top 357.696 um against 357.264 um.
+       819 of the top's 1,218 pins sit elsewhere, so the grades are not
+       interchangeable in the chip. The top's box of 155,876.8 um2 exceeds
+       its die goal of 155,700 um2. 135 of the 330 bump feed points differ
+       by up to 0.336 um from ``signoff/hiz_top.power.toml``, which both
+       grades' configurations include. The 1.15 GHz sign-off therefore
+       compares its built bump map with the 1.06 GHz one, and its drop
+       analysis feeds the grid at the other grade's points.
+     - major
+     - Each grade has bump feed points of its own
+       (``signoff/hiz_top-GRADE.power.toml``, which its bump map writes)
+       and a die goal that its floorplan sets (155,900 um2 at the 1.15 GHz
+       top). Each grade is a hard macro of its own, and the integration
+       notes give both outlines. A slice die fixed for both grades was not
+       taken, because the floorplan sizes the slice for 54% utilization
+       from its own cells.
+     - The ``rebuilt`` and ``goals`` checks of the 1.15 GHz top in the
+       release run, signoff_release_14.
+   * - R13-8
+     - A layout of the 1.15 GHz grade built at another period is taken as
+       up to date. The stage hashes hold each command and its input files,
+       but the period reaches the constraints through ``CORE_PERIOD_PS`` in
+       the environment. With the grade's period set to 850.0 ps, all 16
+       layout stages of ``build/1150`` read as up to date, so the layouts
+       are never rebuilt and only the sign-off's timing shows the change.
+       The sign-off itself cannot slip, since the mode periods, the
+       design's target and the period goal all hold 0.8696 ns.
+     - minor
+     - Each stage's command carries ``CORE_PERIOD_PS``, so its stamp
+       changes with the period.
+     - Stamps of ``build/1150`` recomputed with ``CORE_PERIOD_PS_1150=850.0``
+       (16 of 16 up to date). ``make check-grade-configs`` and ``make
+       test-check-grade-configs``: both PASS.
+   * - R13-9
+     - A hand edit of a 1.15 GHz sign-off configuration (a scan budget or
+       a power goal) lands unseen. ``make check-grade-configs`` catches it
+       but runs in neither CI nor ``make signoff``, and CI builds and
+       checks the 1.06 GHz grade alone.
+     - minor
+     - ``check-grade-configs`` and its fault case join the CI steps and
+       the steps of ``make signoff``.
+     - ``make check-grade-configs`` and ``make test-check-grade-configs``
+       in CI.
+   * - R13-10
+     - A target of one grade reads another build. ``before-repair-top``,
+       ``before-repair-slice``, ``place-buffers-top`` and ``port-gates-top``
+       take ``BUILD_DIR`` as ``build``, so with ``GRADE=1150`` they read
+       ``build/hiz_top/place.odb`` and ``build/hiz_slice/views``, which in
+       a working tree can hold older layouts, and write
+       ``build/inserted_cells``, which ``make inserted-cells`` of a grade
+       never reads, so its before-repair summary is skipped without a word.
+     - minor
+     - ``BUILD_DIR`` defaults to the grade's ``build/GRADE``.
+     - ``make -n before-repair-top GRADE=1150`` now names
+       ``build/1150/hiz_top/place.odb``.
+   * - R13-11
+     - The plan's section on how the 1.15 GHz layouts close each class is
+       an unfilled placeholder, and run rebuild_1_2_1, which the plan cites
+       for the byte-equal rebuild of release 1.2, has no record in runs/.
+       The claim itself holds. The final DEFs of both levels at 1.06 GHz
+       equal those of the release 1.2 build, and every 1.06 GHz stamp
+       matches the tree.
+     - minor
+     - The plan's section gives the fix of each class (run period_869_2),
+       and run rebuild_1_2_1 has its record and row.
+     - Comparison of the final DEFs, and the stamps recomputed from the
+       tree. ``make check-slvt GRADE=1150``: PASS, 4.34% in the slice and
+       14.45% at the top.
+   * - R13-12
+     - The plan asks for link budgets of the grade that the layouts keep,
+       but every link pin keeps 410 ps. In the 1.15 GHz layouts a link
+       beat to slice 3 reaches the slice pin 532 ps after the launching
+       register's clock, where the budget allows about 360 ps, and passes
+       flat with +39.5 ps (slice 2 +48.2 ps) only because the paths inside
+       the slice are short. The slice's own sign-off checks a budget that
+       the top does not keep.
+     - minor
+     - None in the constraints. The 410 ps are set by the wires and stay
+       for both grades, and the flat check, which times these paths through
+       both levels, is the check that covers them.
+     - ``make flat-timing GRADE=1150`` and a query through the slice pins
+       in its setup.
+   * - R13-13
+     - The period is the one setting that differs in the constraints, the
+       sign-off configurations and the design lists, and the sign-off's
+       bench takes the design's period. The project's own netlist benches
+       (scan shift, power-down) and the reset check keep 0.9433 ns in every
+       grade. They run without delays, so no result changes.
+     - minor
+     - None. The benches keep their period, since it changes no result.
+     - ``make netlist-sims GRADE=1150`` runs at 0.9433 ns.
+
+Weaknesses without a fix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flat reading with inputs that switch together gives -230.5 ps at the
+  slow corner in ``func_off`` on the 1.15 GHz layouts (release 1.2:
+  -184.8 ps). It judges nothing, but the cause still stands open.
+- CI covers the 1.06 GHz grade alone. The 1.15 GHz synthesis, placement,
+  equivalence and early sign-off run only in ``make signoff``.
+- The top's SLVT share rises from 4.20% to 14.45% in the 1.15 GHz grade,
+  within the 28% limit.
+- The release 1.2 goal comments copied into the 1.15 GHz configurations
+  name the figures of release 1.2 (40.04 mW against a goal of 45 mW).
+- The slice scan budget of the 1.15 GHz configuration is 0.390 ns, scaled
+  from the rounded 0.424 ns, while 45% of the period is 391.3 ps. It is
+  tighter, so nothing fails.
+- The review itself did not run the 1.15 GHz sign-off, ``make
+  formal-links``, ``make bench-links``, ``make bench-seeds`` or ``make
+  check-clock-slew``. The release run runs them for both grades.

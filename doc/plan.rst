@@ -754,7 +754,8 @@ unchanged, so the accept-to-visible latency stays at most 12 cycles, the
 merge with forwarding stays one cycle, the throughput stays two tiles a
 cycle and the drain stays within 14 cycles), the three modes, the port
 budgets in ps (420, 520, 470 and 380 ps), the uncertainty of 30 and 8 ps,
-the 5% OCV and every derate, the scan clock and every register on a chain,
+the 5% OCV and every derate, the scan clock and every register on a chain
+(apart from the two flops of the reset synchronizer, as in release 1.2),
 the UPF, the clamps and the power sequence, the 54% partition utilization,
 channels of at most 12 um, the L outline with its notch and pin edges, the
 bump pitch, an SLVT share of at most 28% at each level and the drop limits
@@ -776,6 +777,10 @@ commit into ``build/releases/`` and runs its own ``make signoff``.
 Before any timing change, the tree rebuilt the final DEFs of both levels of
 release 1.2 byte for byte at eight threads, and its sign-off figures equal
 those of run signoff_release_13 (run rebuild_1_2_1).
+
+The RTL of release 1.3 is frozen at commit 7b48c62, which folds the patches
+in. It is the RTL of release 1.2, and no RTL change follows for either
+grade.
 
 The release 1.2 layouts at 869.6 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

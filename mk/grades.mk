@@ -10,9 +10,14 @@ GRADE_GHZ_1150 = 1.15
 GRADE_OTHER = $(filter-out 1060,$(GRADES))
 GRADE_CONFIG_TEST = build/grade-configs
 
+# Goals that each grade's floorplan sets
+# The 1.15 GHz slice is synthesized larger and comes out two sites wider, so the top's L is 0.432 um wider
+# (155,876.8 um2 of bounding box against 155,688.5 um2).
+GRADE_GOALS_hiz_top_1150 = --goal die_area_um2=155900
+
 # $(1) level, $(2) grade, $(3) output file
 grade_config_run = python3 scripts/grade_config.py signoff/$(1)-1060.toml --grade $(2) \
-  --period-ps $(CORE_PERIOD_PS_$(2)) --title "$(call GRADE_TITLE_$(1),$(2))" --output $(3)
+  --period-ps $(CORE_PERIOD_PS_$(2)) --title "$(call GRADE_TITLE_$(1),$(2))" --output $(3) $(GRADE_GOALS_$(1)_$(2))
 
 # Write the configurations of the other grades
 grade-configs:

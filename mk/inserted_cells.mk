@@ -7,7 +7,7 @@ ifeq ($(origin SLICE_DESIGN),undefined)
 include Makefile
 endif
 
-BUILD_DIR ?= build
+BUILD_DIR ?= $(BUILD)
 INSERTED_CELLS = $(BUILD_DIR)/inserted_cells
 INSERTED_CELLS_LEFS = $(SC_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(BUILD_DIR)/hiz_slice/views/hiz_slice.lef

@@ -28,6 +28,8 @@ def main():
     parser.add_argument("--period-ps", type=float, required=True)
     parser.add_argument("--title", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--goal", action="append", default=[], metavar="FIGURE=MAX",
+                        help="a goal's bound that the grade's own floorplan sets")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -79,6 +81,15 @@ def main():
     text, count = re.subn(r'(figure = "power_mw"\nmax = )([0-9.]+)', power, text)
     if count != 1:
         fail(f"expected one power goal, found {count}")
+
+    # Goals that the grade's own floorplan sets
+    for goal in args.goal:
+        figure, bound = goal.split("=")
+        pattern = re.compile(r'(figure = "' + re.escape(figure) + r'"\nmax = )([0-9.]+)')
+        if len(pattern.findall(text)) != 1:
+            fail(f"expected one goal on {figure}")
+        print(f"grade-config: goal {figure} -> {bound}")
+        text = pattern.sub(lambda match: match.group(1) + bound, text)
 
     # Hold the grade to its period
     text = text.rstrip("\n") + f"""

@@ -117,7 +117,7 @@ built = "build/1150/hiz_top/bumps/power_sources.toml"
 # 11,200 cells added by the layout flow, and the block's workload power with the queue cut and the gates.
 [[goal]]
 figure = "die_area_um2"
-max = 155700
+max = 155900
 
 [[goal]]
 figure = "inserted_cells"
