@@ -82,3 +82,4 @@ outline_check_1,cededb0,outline check of the top's LEF abstract against the GDS 
 signoff_release_13,a4d871a,make signoff from a clean checkout under an empty environment with every proof (release 1.2; every step of 27 passed; layouts of signoff_release_9; top LEF blocked over the L alone and checked against the die outline; slice OPEN on DRC tool row; top OPEN on DRC tool row and levels),29.8,0.0,12.8,0,668,155689,38059
 period_869_1,a4d871a,release 1.2 layouts timed at 869.6 ps without rebuilding (slow func_on: slice -17.8 ps in 19 ends; top -43.9 ps in 45 ends; flat -52.3 ps; nine classes; hold unchanged),-52.3,-2528.0,12.5,,,,
 period_869_2,c8056bf,1.15 GHz layouts (same RTL and scripts at 869.6 ps) against the nine classes of period_869_1 at the slow corner in func_on (all 297 ends pass, none below +10 ps; slice +24.1 ps, top +26.3 ps, flat +22.5 ps),22.5,0.0,,,,,
+rebuild_1_2_1,7b48c62,make signoff from a clean checkout of the one-tree build under an empty environment (final DEFs and synthesized netlists of both levels byte-equal to release 1.2; every sign-off figure equal; 26 of 27 steps passed; top FAIL only on rebuilt, the bump map copy's header),29.8,0.0,12.8,0,668,155689,38059
