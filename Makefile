@@ -63,11 +63,11 @@ export MIN_CLK_ROUTING_LAYER := M4
 export IO_HOR_LAYER := M4
 export IO_VER_LAYER := M5
 
-# Run a stage only when the hash of its command and inputs has changed
+# Run a stage only when the hash of its command, the grade's period and its inputs has changed
 # $(1) stamp file, $(2) input files, $(3) command
 define stage
 	@mkdir -p $(dir $(1))
-	@sum=$$( { echo '$(strip $(3))'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	@sum=$$( { echo '$(strip $(3))'; echo 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
 	  echo "$(notdir $(basename $(1))): up to date"; \
 	else \
