@@ -10,10 +10,11 @@ GRADE_GHZ_1150 = 1.15
 GRADE_OTHER = $(filter-out 1060,$(GRADES))
 GRADE_CONFIG_TEST = build/grade-configs
 
-# Goals that each grade's floorplan sets
+# Goals that each grade's own layouts set
 # The 1.15 GHz slice is synthesized larger and comes out two sites wider, so the top's L is 0.432 um wider
-# (155,876.8 um2 of bounding box against 155,688.5 um2).
-GRADE_GOALS_hiz_top_1150 = --goal die_area_um2=155900
+# (155,876.8 um2 of bounding box against 155,688.5 um2). Repair at the shorter period adds 11,669 cells to the
+# top against 11,308 (run signoff_release_14), about 3% under the goal, as at the 1.06 GHz part.
+GRADE_GOALS_hiz_top_1150 = --goal die_area_um2=155900 --goal inserted_cells=12000
 
 # $(1) level, $(2) grade, $(3) output file
 grade_config_run = python3 scripts/grade_config.py signoff/$(1)-1060.toml --grade $(2) \

@@ -85,7 +85,7 @@ def main():
     # Goals that the grade's own floorplan sets
     for goal in args.goal:
         figure, bound = goal.split("=")
-        pattern = re.compile(r'(figure = "' + re.escape(figure) + r'"\nmax = )([0-9.]+)')
+        pattern = re.compile(r'(figure = "' + re.escape(figure) + r'"\n(?:value = "[^"]*"\n)?max = )([0-9.]+)')
         if len(pattern.findall(text)) != 1:
             fail(f"expected one goal on {figure}")
         print(f"grade-config: goal {figure} -> {bound}")

@@ -122,7 +122,7 @@ max = 155900
 [[goal]]
 figure = "inserted_cells"
 value = "placed_cells - synth_cells"
-max = 11600
+max = 12000
 
 [[goal]]
 figure = "power_mw"
