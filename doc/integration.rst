@@ -647,6 +647,55 @@ are off. During the refill a tile query that meets the refill's read of
 level 1 is answered from its block, with ``res_level`` 1, as the interface
 specification describes under Queries.
 
+Speed grades
+------------
+
+The 1.15 GHz grade is a hard macro of its own, with its own GDS, LEF,
+netlists and views in ``build/handoff/1150/``. Its slices are synthesized
+at the shorter period and come out two sites wider, so the top's L is
+0.432 um wider and 819 of its 1,218 pins sit elsewhere (review row R13-7). Place the
+grade that you order, and read its own LEF. Its figures come from run
+signoff_release_15, and each rests on the typical-only memory models, so it
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz part
+     - 1.15 GHz grade
+   * - period of ``clk``
+     - 943.3 ps
+     - 869.6 ps
+   * - top bounding box
+     - 357.264 x 435.780 um
+     - 357.696 x 435.780 um
+   * - slice die
+     - 79.272 x 182.520 um
+     - 79.380 x 182.520 um
+   * - setup / hold slack, slice
+     - +55.9 / +12.5 ps
+     - +24.1 / +13.2 ps
+   * - setup / hold slack, top
+     - +29.8 / +12.8 ps
+     - +26.3 / +11.7 ps
+   * - setup / hold slack, flat
+     - +21.4 / +13.1 ps
+     - +22.5 / +7.6 ps
+   * - power at the workload, VDD / VDD_SW
+     - 45.65 / 160.15 mW
+     - 50.56 / 167.90 mW
+   * - static drop, top VDD / VDD_SW / VSS
+     - 0.92 / 1.31 / 0.88%
+     - 1.00 / 1.37 / 0.95%
+   * - scan budget at the top's scan pins in the functional modes
+     - 377.3 ps (40%)
+     - 347.8 ps (40%)
+
+Everything else in these notes holds for both grades: the ports and their
+budgets in ps, the modes, the power sequence and the drain bound, the bump
+pitch and rails, and the scan chains.
+
 Open sign-off items
 -------------------
 
