@@ -1078,3 +1078,50 @@ the lane's chain can lose its fast cells from one build to the next, and
 the slice reduction, whose chain is still RVT and which gained mostly from
 a hold buffer that happened not to land on it. Both lie between +22 and
 +31 ps flat, with 48 and 16 endpoints below +30 ps.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` on a clean checkout of commit 337a5fa built and signed
+off both grades (run signoff_release_15). The 1.06 GHz part keeps the
+layouts and figures of release 1.2. The 1.15 GHz grade signs off with slice
+setup and hold of +24.1 and +13.2 ps, top +26.3 and +11.7 ps, and flat
++22.5 and +7.6 ps. Its repair adds cells where release 1.2 had slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz part (release 1.2)
+     - 1.15 GHz grade
+   * - top cells at synthesis, on the layout
+     - 26,751, 38,059
+     - 27,181, 38,850
+   * - top cells added: hold, placement repair, setup buffers, rebuilt logic
+     - 3,319, 4,195, 1,207, 461
+     - 3,495, 4,385, 950, 835
+   * - slice cells at synthesis, on the layout
+     - 9,799, 11,509
+     - 9,814, 11,711
+   * - slice cells added: hold, placement repair, rebuilt logic
+     - 489, 684, 367
+     - 820, 686, 52
+   * - SLVT share of logic cells, slice and top
+     - 4.13%, 4.20%
+     - 4.34%, 14.45%
+   * - die, slice and top
+     - 14,468.7, 155,688.5 um2
+     - 14,488.4, 155,876.8 um2
+   * - power at the workload, block (VDD, VDD_SW)
+     - 205.8 mW (45.65, 160.15)
+     - 218.5 mW (50.56, 167.90)
+   * - leakage, slice and top at the typical corner
+     - 1.04, 0.54 mW
+     - 1.04, 0.59 mW
+   * - static drop, top VDD_SW and slice
+     - 1.31%, 0.26%
+     - 1.37%, 0.25%
+
+Both grades stay well under the SLVT limit of 28%. Each level may use
+SLVT up to that limit, so the faster grade still has room for Vt swaps if
+a later change costs it slack.

@@ -84,3 +84,4 @@ period_869_1,a4d871a,release 1.2 layouts timed at 869.6 ps without rebuilding (s
 period_869_2,c8056bf,1.15 GHz layouts (same RTL and scripts at 869.6 ps) against the nine classes of period_869_1 at the slow corner in func_on (all 297 ends pass, none below +10 ps; slice +24.1 ps, top +26.3 ps, flat +22.5 ps),22.5,0.0,,,,,
 rebuild_1_2_1,7b48c62,make signoff from a clean checkout of the one-tree build under an empty environment (final DEFs and synthesized netlists of both levels byte-equal to release 1.2; every sign-off figure equal; 26 of 27 steps passed; top FAIL only on rebuilt, the bump map copy's header),29.8,0.0,12.8,0,668,155689,38059
 signoff_release_14,0005142,make signoff of both grades from a clean checkout under an empty environment (1060: every step of 27 passed, DEFs byte-equal to 1.2; 1150: 26 of 27, top FAIL on the copied inserted_cells goal 11669 > 11600; hand-off of both grades read back),26.3,0.0,11.7,0,692,155877,38850
+signoff_release_15,337a5fa,make signoff of both grades from a clean checkout under an empty environment (release 1.3; every step of both grades and the hand-off passed; 1060 DEFs byte-equal to 1.2; every level OPEN only on DRC tool rows and the top's levels; 1150 figures in this row),26.3,0.0,11.7,0,692,155877,38850
