@@ -301,6 +301,11 @@ slice reset asserted. While reset is asserted, ``pwr_ack`` follows
   sampled as reset ends, so it is low and stays low through this power-up;
 - with ``pwr_req`` high, the slices stay off and ``pwr_ack`` stays high.
 
+The power state follows the same sample of ``pwr_req`` as ``pwr_ack``, so a
+``pwr_req`` that changes in the first cycles after reset is served as a
+request or a release once the block has reached the state that this sample
+gave.
+
 The slice reset (``rst_n`` of ``hiz_slice``) is synchronous and driven by
 the top. It is held for 8 cycles of the running slice clock at every
 power-up, and is forced inactive while ``scan_en`` is high.

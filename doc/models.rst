@@ -236,7 +236,12 @@ choices. Each one needs a sentence in the specification.
   old data under a set flag, which is harmless.
 - At the end of the block reset, ``pwr_ack`` takes the value of ``pwr_req``
   sampled at that edge, and the power-up without a refill keeps ``pwr_ack``
-  low (see Counterexamples).
+  low (see Counterexamples). The power state follows the same sample. The
+  model releases reset in one rule that reads ``pwr_req`` once, so it cannot
+  show a design that takes the acknowledge and the power state from two
+  edges. The RTL of releases 1.0 to 1.3 did so, one edge apart, and a
+  ``pwr_req`` that changed between them hung the handshake. The power-reset
+  bench of the top covers that case.
 - The drain ends when no CLEAR waits, no tile is queued or in the slice,
   and every update that has not landed is in the top's update register.
   That register and level 1 are in the always-on top, so the clamp step

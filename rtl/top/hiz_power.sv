@@ -40,23 +40,25 @@ module hiz_power (
 
   // Step through the power sequence
   // The request pin is read only in the off and on states, so a change in mid-sequence waits for its end.
+  // In reset, the refill flag takes the same sample of the request pin as the acknowledge, and the off state
+  // wakes while the acknowledge is low: a block that leaves reset with pwr_ack low powers the slices up
+  // without a refill whatever the pin does from then on, and one that leaves it with pwr_ack high stays off
+  // until the pin is sampled low. The power state and pwr_ack so never rest on two different samples.
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= STATE_OFF;
       clamp_closed <= 1'b1;
       slice_clock_enable <= 1'b0;
       slice_reset <= 1'b1;
-      refill_needed <= 1'b0;
+      refill_needed <= pwr_req;
       count <= 9'd0;
     end else begin
       case (state)
         STATE_OFF: begin
           count <= 9'd0;
-          if (!pwr_req) begin
+          if (!pwr_req || !pwr_ack) begin
             state <= STATE_WAKE;
             slice_clock_enable <= 1'b1;
-          end else begin
-            refill_needed <= 1'b1;
           end
         end
         STATE_WAKE: begin
