@@ -220,6 +220,7 @@ include mk/formal.mk
 include mk/formal_links.mk
 include mk/bench_gating.mk
 include mk/bench_bank_watch.mk
+include mk/bench_power_reset.mk
 include mk/inserted_cells.mk
 include mk/power_breakdown.mk
 
@@ -267,7 +268,7 @@ test-reset-x: $(XPROP)/files.f
 
 # Continuous integration
 CI_STEPS := check-tools check-grade-configs test-check-grade-configs function-slice function-top reset-x test-reset-x \
-  ci-slice ci-top
+  bench-power-reset test-bench-power-reset ci-slice ci-top
 ci: $(CI_STEPS)
 
 ci-steps:
@@ -279,7 +280,8 @@ ci-steps:
 # from the same layouts, so that its manifest names the commit before the record changes the tree.
 SIGNOFF_STEPS := check-handoff test-check-handoff check-outline test-check-outline signoff-slice signoff-top test-bumps-top \
   timing-summary test-timing-summary reset-x test-reset-x own-checks test-own-checks netlist-sims bench-seeds \
-  bench-drain-stream bench-gating test-bench-gating bench-bank-watch test-bench-bank-watch bench-links \
+  bench-drain-stream bench-gating test-bench-gating bench-bank-watch test-bench-bank-watch bench-power-reset \
+  test-bench-power-reset bench-links \
   test-bench-links inserted-cells test-inserted-cells test-inserted-goals power-breakdown formal-release
 SIGNOFF_ARGS ?=
 signoff-slice: views-slice grade-designs

@@ -1,7 +1,7 @@
 # Netlist simulations
 
 .PHONY: scan-shift-slice test-scan-shift-slice scan-shift-top test-scan-shift-top \
-  power-down-top test-power-down-top netlist-sims
+  power-down-top test-power-down-top power-reset-top netlist-sims
 
 NETLIST_SIMS := $(BUILD)/netlist_sims
 NETLIST_CELLS := $(NETLIST_SIMS)/cells
@@ -77,5 +77,27 @@ test-power-down-top: $(NETLIST_CELLS)/stamp
 	else echo "test: FAIL, the power-down check passed an unknown always-on flop"; exit 1; fi
 
 # Every netlist simulation and its fault case
+# Power handshake at the end of reset on the final netlists, in four states
+# The runs are the extra bench's on the RTL, whose fault case is test-bench-power-reset.
+POWER_RESET_NETLIST := $(NETLIST_SIMS)/power_reset_top
+power-reset-top: $(NETLIST_CELLS)/stamp
+	@mkdir -p $(POWER_RESET_NETLIST)
+	@{ for model in $(MACRO_MODELS); do realpath $$model; done; realpath $(SLICE_NETLIST) $(TOP_NETLIST); \
+	  realpath tests/bench/hiz_power_reset_tb.sv; } > $(POWER_RESET_NETLIST)/files.f
+	@echo "power-reset: top netlist $(TOP_NETLIST), slice netlist $(SLICE_NETLIST)"
+	@status=0; runs=0; for run in $(POWER_RESET_RUNS); do \
+	  name=$$(echo $$run | sed -e 's/^+//' -e 's/,+/_/g' -e 's/=/-/g'); log=$(abspath $(POWER_RESET_NETLIST))/$$name.log; \
+	  runs=$$((runs + 1)); \
+	  (cd $(POWER_RESET_NETLIST) && $(call sim_netlist_run,hiz_power_reset_tb,files.f,$(abspath $(CELL_MODELS))) \
+	    $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; code=$$?; \
+	  verdict=$$(grep '^BENCH' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "power-reset: $$name passed: $$(grep -E '^power_reset: [0-9]+ cases passed' $$log)"; \
+	  else status=1; echo "power-reset: $$name FAIL, exit $$code: $${verdict:-no BENCH line}"; \
+	    grep -m3 'MISS' $$log; fi; \
+	done; \
+	if [ $$runs -eq 0 ]; then status=1; echo "power-reset: FAIL, no run of hiz_power_reset_tb in $(POWER_RESET_CONFIG)"; fi; \
+	if [ $$status -eq 0 ]; then echo "power-reset: PASS, $$runs runs on the final netlists"; else exit 1; fi
+
 netlist-sims: scan-shift-slice test-scan-shift-slice scan-shift-top test-scan-shift-top \
-  power-down-top test-power-down-top
+  power-down-top test-power-down-top power-reset-top

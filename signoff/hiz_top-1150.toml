@@ -143,6 +143,14 @@ plusargs = [
   "+watch=idle +test=power"
 ]
 
+# Power handshake at the end of reset
+# pwr_req changes in each cycle from the last cycle of reset to the third after it, each case after its own reset,
+# and every case then finishes a whole handshake within the specification's counts.
+[[extra_bench]]
+top = "hiz_power_reset_tb"
+files = ["tests/bench/hiz_power_reset_tb.sv"]
+plusargs = ["+direction=raise", "+direction=lower"]
+
 # Drop at the grade's workload power
 # Each level keeps a tenth of its share of the drop (1.6%) in hand.
 [[goal]]
