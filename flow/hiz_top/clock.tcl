@@ -34,6 +34,11 @@ set port_clock_levels 6
 set port_clock_chain 6
 set port_clock_window [expr {40 * 1e-12}]
 
+# Keep each wire of a port gate's chain within 60 um
+# One buffer beside a tree net's driver left 176 um of wire to the gate and a slew of 101 ps there, against
+# the tree's own target of 55 ps.
+set port_clock_segment [expr {60 * [$block getDbUnitsPerMicron]}]
+
 # Mean clock arrival over a list of clock pins, at the slow corner
 proc mean_arrival {pins} {
   set total 0.0
@@ -74,18 +79,30 @@ proc time_tree {} {
   estimate_parasitics -placement
 }
 
-# Feed a clock pin from a net through a chain of buffers beside the net's driver
+# Distance from a net's driver to a clock pin's cell, in database units
+proc feed_distance {pin net} {
+  lassign [[net_driver $net] getLocation] x0 y0
+  lassign [[$pin getInst] getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# Feed a clock pin from a net through a chain of buffers
+# The first buffer stands beside the net's driver, so the tree net gains no wire, and the others are spread
+# evenly towards the pin, so no buffer drives more than the distance over the chain's length.
 proc feed_through_chain {pin net chain} {
-  set block [ord::get_db_block]
-  lassign [[net_driver $net] getLocation] x y
+  lassign [[net_driver $net] getLocation] x0 y0
+  lassign [[$pin getInst] getLocation] x1 y1
   set row [[[lindex $chain 0] getMaster] getHeight]
+  set y0 [expr {$y0 + $row}]
+  set count [llength $chain]
   set input $net
+  set i 0
   foreach buffer $chain {
-    set y [expr {$y + $row}]
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $i / $count}] [expr {$y0 + ($y1 - $y0) * $i / $count}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
     set input [[$buffer findITerm Y] getNet]
+    incr i
   }
   $pin disconnect
   $pin connect $input
@@ -101,7 +118,7 @@ proc unfeed_chain {pin leaf_net chain} {
 }
 
 proc clock_port_gates_early {} {
-  global port_clock_lead port_clock_levels port_clock_window port_clock_chain
+  global port_clock_lead port_clock_levels port_clock_window port_clock_chain port_clock_segment
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
   set_propagated_clock [all_clocks]
@@ -153,6 +170,9 @@ proc clock_port_gates_early {} {
         break
       }
       for {set length 1} {$length <= $port_clock_chain} {incr length} {
+        if {[feed_distance $clock_pin $net] > $length * $port_clock_segment} {
+          continue
+        }
         set used [lrange $chain 0 [expr {$length - 1}]]
         feed_through_chain $clock_pin $net $used
         time_tree
