@@ -297,8 +297,9 @@ slice reset asserted. While reset is asserted, ``pwr_ack`` follows
 
 - with ``pwr_req`` low, the block powers the slices up without a refill
   (their reset already leaves every tile cleared to the full range) and
-  then accepts footprints. ``pwr_ack`` keeps the value of ``pwr_req``
-  sampled as reset ends, so it is low and stays low through this power-up;
+  then accepts footprints, from the tenth cycle after the first cycle out
+  of reset. ``pwr_ack`` keeps the value of ``pwr_req`` sampled at the last
+  clock edge of reset, so it is low and stays low through this power-up;
 - with ``pwr_req`` high, the slices stay off and ``pwr_ack`` stays high.
 
 The power state follows the same sample of ``pwr_req`` as ``pwr_ack``, so a

@@ -1125,3 +1125,121 @@ setup and hold of +24.1 and +13.2 ps, top +26.3 and +11.7 ps, and flat
 Both grades stay well under the SLVT limit of 28%. Each level may use
 SLVT up to that limit, so the faster grade still has room for Vt swaps if
 a later change costs it slack.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the power control at the end of reset, for both speed
+grades. ``pwr_ack`` takes ``pwr_req`` through a register while reset is
+asserted, so it keeps the sample of the last clock edge of reset. Until
+release 1.3 the power state machine read ``pwr_req`` again one edge later,
+in its off state, and did not take the refill flag from reset. A
+``pwr_req`` that changed between the two samples left them apart, and the
+handshake hung in one of two ways:
+
+- raised in the first cycle out of reset with the slices on, it left
+  ``pwr_ack`` low and the slices off with the ports closed, so a power
+  manager that waits for ``pwr_ack`` waited for ever;
+- lowered in that cycle with the slices off, it powered the slices up
+  without a refill and opened the ports with ``pwr_ack`` still high, which
+  tells the power manager that VDD_SW may be removed.
+
+The refill flag now loads ``pwr_req`` in reset, and the off state wakes
+while ``pwr_ack`` is low. A block that leaves reset with ``pwr_ack`` low
+powers the slices up without a refill and then serves a request as any
+other, and one that leaves it with ``pwr_ack`` high stays off until the
+release. The two registers hold the same value in every reachable state.
+The protocol model of the power messages already released reset in one
+step that reads ``pwr_req`` once, so it could not show the fault (document
+Sebastopol-HZ protocol models, section Decisions).
+
+The power-reset bench changes ``pwr_req`` in each cycle from k-1 to k+5,
+where k is the cycle in which ``rst_n`` rises, in both directions and each
+case after a reset of its own. Every case must then finish a whole
+handshake within the counts of the specification, with no footprint port
+ready while ``pwr_ack`` is high. It is an extra bench of both top
+configurations, runs in CI and in the release run, and runs on the final
+netlists of both grades in four states. On the power control of release
+1.3 it fails at k+2 in both directions, on the RTL
+(``make test-bench-power-reset``) and on the release 1.3 netlist.
+
+The bench leaves these cases out. The simulator always releases reset on
+the second edge, so the release on the third is handled but not
+exercised. ``pwr_req`` changes at a fixed point of the cycle. Only port 0
+is offered a tile, and that tile's effect is not checked.
+
+Layout
+~~~~~~
+
+The change adds a few gates to the top, so the slice keeps its layout and
+the top of both grades was laid out again. The first layout missed hold
+by 8.2 ps on the footprint port registers of the 1.06 GHz top, behind a
+port clock gate with 101.7 ps of slew on its clock pin (run
+power_reset_layout_1). The flow feeds each port clock gate from a chain of
+buffers on a tree net nearer the root, and had placed a single buffer
+beside that net's driver, 176 um from the gate. The chain is now spread
+from the driver towards the gate, and no chain with a wire over 60 um is
+taken. Both grades then met timing with no slew miss (run
+power_reset_layout_2). No ECO script was needed or retired.
+
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` on a clean checkout of commit 610f243 built and signed
+off both grades (run signoff_release_16). The slices keep their layouts
+and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz, 1.3
+     - 1.06 GHz, 1.4
+     - 1.15 GHz, 1.3
+     - 1.15 GHz, 1.4
+   * - top setup, hold
+     - +29.8, +12.8 ps
+     - +77.6, +11.3 ps
+     - +26.3, +11.7 ps
+     - +28.0, +12.4 ps
+   * - flat setup, hold
+     - +21.4, +13.1 ps
+     - +49.0, +9.6 ps
+     - +22.5, +7.6 ps
+     - +22.5, +5.7 ps
+   * - port registers from the mean arrival
+     - 38.8 ps
+     - 26.6 ps
+     - 35.5 ps
+     - 35.5 ps
+   * - top cells at synthesis, on the layout
+     - 26,751, 38,059
+     - 26,758, 37,308
+     - 27,181, 38,850
+     - 27,202, 37,920
+   * - top hold buffers
+     - 3,319
+     - 3,631
+     - 3,495
+     - 3,387
+   * - SLVT share of the top's logic cells
+     - 4.20%
+     - 8.04%
+     - 14.45%
+     - 8.73%
+   * - static drop, top VDD_SW
+     - 1.31%
+     - 1.31%
+     - 1.37%
+     - 1.38%
+   * - block power at the workload
+     - 205.8 mW
+     - 205.8 mW
+     - 218.5 mW
+     - 216.8 mW
+
+The flat hold figure is the fast corner in scan shift, and both grades
+lost some of it (9.6 and 5.7 ps). It is still positive, but a later
+change to either top should be checked against it first, since the
+sign-off of each level reads the slice through its timing views and does
+not see it.

@@ -5,7 +5,8 @@
 RELEASE_COMMIT_1.0 = 82c853caa69b2656881f80d49774e04c286fef95
 RELEASE_COMMIT_1.1 = a8d26a252d1bf66ed634f561b86f69e787b70d3d
 RELEASE_COMMIT_1.2 = a4d871ac7042ad008f1f58c867dc95ddfb1b39ec
-RELEASES = 1.0 1.1 1.2
+RELEASE_COMMIT_1.3 = 337a5fa356c0b27baafb444f3aad25608a4e1984
+RELEASES = 1.0 1.1 1.2 1.3
 RELEASE_DIR = $(abspath build/releases/$(RELEASE))
 
 # Clone the release commit into a folder of its own and run that commit's sign-off there

@@ -85,3 +85,6 @@ period_869_2,c8056bf,1.15 GHz layouts (same RTL and scripts at 869.6 ps) against
 rebuild_1_2_1,7b48c62,make signoff from a clean checkout of the one-tree build under an empty environment (final DEFs and synthesized netlists of both levels byte-equal to release 1.2; every sign-off figure equal; 26 of 27 steps passed; top FAIL only on rebuilt, the bump map copy's header),29.8,0.0,12.8,0,668,155689,38059
 signoff_release_14,0005142,make signoff of both grades from a clean checkout under an empty environment (1060: every step of 27 passed, DEFs byte-equal to 1.2; 1150: 26 of 27, top FAIL on the copied inserted_cells goal 11669 > 11600; hand-off of both grades read back),26.3,0.0,11.7,0,692,155877,38850
 signoff_release_15,337a5fa,make signoff of both grades from a clean checkout under an empty environment (release 1.3; every step of both grades and the hand-off passed; 1060 DEFs byte-equal to 1.2; every level OPEN only on DRC tool rows and the top's levels; 1150 figures in this row),26.3,0.0,11.7,0,692,155877,38850
+power_reset_layout_1,f7725f6,top to the final database with the mended power control (flow's own report; 1060 hold -8.2 ps fast on port 0 registers behind a port gate with 101.7 ps clock slew; 1150 setup -7.1 ps and both port gates over the slew limit; 1060 figures in this row),46.9,0.0,-8.2,,,,
+power_reset_layout_2,00f9b5d,top to the final database with each port gate chain spread towards its gate (flow's own report; no slew miss; 1060 +65.2/+14.5 ps and 1150 +8.6/+14.1 ps; 1060 figures in this row),65.2,0.0,14.5,,,,37308
+signoff_release_16,610f243,make signoff of both grades from a clean checkout under an empty environment (release 1.4; every step of both grades and the hand-off passed; every level OPEN only on DRC tool rows and the top's levels; lock run on its own and passed; 1060 figures in this row),77.6,0.0,11.3,0,658,155689,37308

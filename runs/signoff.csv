@@ -111,40 +111,40 @@ hiz_top-1060,bench_tiles_per_kcycle,2000
 hiz_top-1060,bench_tiles_per_kcycle_2x2,2000
 hiz_top-1060,bench_visible_cycles,12
 hiz_top-1060,bench_visible_cycles_contended,14
-hiz_top-1060,cell_area_um2,5624.56
+hiz_top-1060,cell_area_um2,5512.36
 hiz_top-1060,core_area_um2,86961.4
 hiz_top-1060,die_area_um2,155689
 hiz_top-1060,excepted_endpoints,12
 hiz_top-1060,exceptions,9
-hiz_top-1060,hold_slack_ns,0.01278
-hiz_top-1060,inserted_cells,11308
+hiz_top-1060,hold_slack_ns,0.011322
+hiz_top-1060,inserted_cells,10550
 hiz_top-1060,max_delays_ns,0.9433
 hiz_top-1060,period_ns,0.9433
-hiz_top-1060,power_mw,205.8
-hiz_top-1060,setup_slack_ns,0.029773
-hiz_top-1060,synth_cells,26751
+hiz_top-1060,power_mw,205.835
+hiz_top-1060,setup_slack_ns,0.077592
+hiz_top-1060,synth_cells,26758
 hiz_top-1060,timed_endpoints,47118
-hiz_top-1060,wire_length_um,626780
+hiz_top-1060,wire_length_um,626228
 hiz_top-1150,bench_clear_closed_cycles,9
 hiz_top-1150,bench_drain_cycles,14
 hiz_top-1150,bench_tiles_per_kcycle,2000
 hiz_top-1150,bench_tiles_per_kcycle_2x2,2000
 hiz_top-1150,bench_visible_cycles,12
 hiz_top-1150,bench_visible_cycles_contended,14
-hiz_top-1150,cell_area_um2,5643.76
+hiz_top-1150,cell_area_um2,5525.37
 hiz_top-1150,core_area_um2,87067.2
 hiz_top-1150,die_area_um2,155877
 hiz_top-1150,excepted_endpoints,12
 hiz_top-1150,exceptions,9
-hiz_top-1150,hold_slack_ns,0.01167
-hiz_top-1150,inserted_cells,11669
+hiz_top-1150,hold_slack_ns,0.012389
+hiz_top-1150,inserted_cells,10718
 hiz_top-1150,max_delays_ns,0.8696
 hiz_top-1150,period_ns,0.8696
-hiz_top-1150,power_mw,218.459
-hiz_top-1150,setup_slack_ns,0.026271
-hiz_top-1150,synth_cells,27181
+hiz_top-1150,power_mw,216.832
+hiz_top-1150,setup_slack_ns,0.027993
+hiz_top-1150,synth_cells,27202
 hiz_top-1150,timed_endpoints,47118
-hiz_top-1150,wire_length_um,658063
+hiz_top-1150,wire_length_um,639806
 hiz_top_eco,bench_clear_closed_cycles,9
 hiz_top_eco,bench_drain_cycles,14
 hiz_top_eco,bench_tiles_per_kcycle,2000
