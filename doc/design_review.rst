@@ -78,8 +78,17 @@ run that shows the fix. Test names are the testbench's ``+test=`` runs.
        onto an unpowered slice during reset.
      - minor
      - Power control resets into the off state; ``pwr_ack`` follows
-       ``pwr_req`` through a register while reset is asserted.
-     - ``reset`` with the slices on and off, checking the handshake order.
+       ``pwr_req`` through a register while reset is asserted, and from
+       release 1.4 the power state takes the same sample of ``pwr_req`` at
+       the last edge of reset. Until then it read ``pwr_req`` one edge
+       later, and a change in the first cycle out of reset hung the
+       handshake.
+     - ``reset`` with the slices on and off, checking the handshake order;
+       the power-reset bench (``make bench-power-reset``, an extra bench of
+       both top configurations and ``make power-reset-top`` on the final
+       netlists), which changes ``pwr_req`` in each cycle from k-1 to k+5
+       in both directions and fails on the power control of release 1.3
+       (``make test-bench-power-reset``).
    * - DR8
      - ``LANES`` moves a slice by about 1,200 of 23,000 cells, and 8 lanes
        halve the throughput, so it cannot steer the size.

@@ -138,7 +138,7 @@ unless set). The test command is:
 
 It checks the grade configurations, runs the sign-off's function checks of
 both levels (lock, design, bench, coverage and mutants), the four-state reset
-check, the slice flow through global placement with the equivalence of its
+check, the power-reset bench, the slice flow through global placement with the equivalence of its
 netlist to the RTL, the early sign-off of both levels, the floorplan and scan
 checks and the bump map, each with its fault case.
 
