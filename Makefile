@@ -268,8 +268,13 @@ test-reset-x: $(XPROP)/files.f
 
 # Continuous integration
 CI_STEPS := check-tools check-grade-configs test-check-grade-configs function-slice function-top reset-x test-reset-x \
-  bench-power-reset test-bench-power-reset ci-slice ci-top
+  bench-power-reset test-bench-power-reset ci-slice ci-top ci-1150
 ci: $(CI_STEPS)
+
+# The same layout steps at the 1.15 GHz grade, in its own build folder
+# The function checks are left out there, since both grades run the same RTL and benches.
+ci-1150:
+	$(MAKE) --no-print-directory grade-designs ci-slice ci-top GRADE=1150
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -300,7 +305,7 @@ signoff-grade:
 
 # Both grades side by side, each with NUM_CORES threads and a log of its own, then the hand-off of both
 # The layouts of each grade repeat exactly at a fixed thread count, whatever runs beside them.
-.PHONY: signoff-grade signoff-grades
+.PHONY: signoff-grade signoff-grades ci-1150
 signoff:
 	@$(MAKE) --no-print-directory -k check-grade-configs test-check-grade-configs; status=$$?; \
 	$(MAKE) --no-print-directory signoff-grades || status=1; \

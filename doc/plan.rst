@@ -1238,8 +1238,11 @@ and figures.
      - 218.5 mW
      - 216.8 mW
 
-The flat hold figure is the fast corner in scan shift, and both grades
-lost some of it (9.6 and 5.7 ps). It is still positive, but a later
+The flat hold figure is a footprint input into its port register in scan
+shift at the fast corner, and both grades lost some of it (9.6 and
+5.7 ps). In scan shift the port register's clock arrives about 30 ps after
+the reference of the input budget, so three or four hold buffers carry the
+path. It is still positive, but a later
 change to either top should be checked against it first, since the
 sign-off of each level reads the slice through its timing views and does
 not see it.

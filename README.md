@@ -105,10 +105,12 @@ Open, each a row of `tb/pending`:
 - The layout tool's reading of gate inputs that switch together, the LEF
   size of the L, the power-message model without level 2, no UPF reader,
   and the typical-only macro models (every figure above is an estimate).
-- Weaknesses kept: the flat hold in scan shift at the fast corner is thin
-  (+9.6 ps, and +5.7 ps in the 1.15 GHz grade), the power-reset bench
+- Weaknesses kept: the flat hold is thin on a footprint input into its
+  port register in scan shift at the fast corner (+9.6 ps, and +5.7 ps in
+  the 1.15 GHz grade), the power-reset bench
   releases reset only on the second edge and changes `pwr_req` at one
-  point of the cycle, and CI builds the 1.06 GHz part alone.
+  point of the cycle, and CI runs the function checks at the 1.06 GHz
+  period alone (both grades run the same RTL and benches).
 
 
 ## Releases
@@ -140,7 +142,8 @@ It checks the grade configurations, runs the sign-off's function checks of
 both levels (lock, design, bench, coverage and mutants), the four-state reset
 check, the power-reset bench, the slice flow through global placement with the equivalence of its
 netlist to the RTL, the early sign-off of both levels, the floorplan and scan
-checks and the bump map, each with its fault case.
+checks and the bump map, each with its fault case. The layout steps run
+for both grades.
 
 `GRADE=1060` (the default) or `GRADE=1150` selects the grade of any target,
 and each grade builds in `build/GRADE/`. `make finish-top views-top` lays out
