@@ -25,9 +25,9 @@ PARTITION_ENV = PARTITION=hiz_slice PARTITION_COUNT=4 UTILIZATION_TARGET_PCT=54 
   CHANNEL_LIMIT_UM=12
 
 own-checks: check-slvt check-partitions check-clock-slew flat-timing check-macro-spacing check-upf clock-report \
-  check-views
+  check-views scan-en-settle
 test-own-checks: test-check-slvt test-check-partitions test-check-clock-slew test-flat-timing \
-  test-check-macro-spacing test-check-upf test-clock-report test-check-views
+  test-check-macro-spacing test-check-upf test-clock-report test-check-views test-scan-en-settle
 
 # Run a check and keep its log; a missing input fails it
 # $(1) log file, $(2) input files, $(3) command
@@ -117,3 +117,23 @@ flat_env = env OWN_THREADS=$(OWN_THREADS) CORNER=$(1) MODE=$(2) SCRATCH_DIR=$(OW
   SLICE_NETLIST=$(BUILD)/hiz_slice/final.v TOP_NETLIST=$(BUILD)/hiz_top/final.v \
   SLICE_SPEF=$(BUILD)/hiz_slice/views/hiz_slice_$(1).spef TOP_SPEF=$(OWN)/hiz_top.spef \
   MODE_SDC=constraints/hiz_top/$(2).sdc EXTRA_SDC=constraints/hiz_slice/variation.sdc
+
+# Settling of scan_en across both levels at the slow corner
+# The integration notes give the tester one scan clock period (10 ns) between a change of scan_en, with both clocks
+# stopped, and the next edge of either clock.
+SCAN_EN_SETTLE_PS = 10000
+scan_en_settle = $(call flat_env,slow,scan_shift) SCAN_EN_SETTLE_PS=$(1) $(PNR_RUN) scripts/scan_en_settle.tcl
+
+.PHONY: scan-en-settle test-scan-en-settle
+scan-en-settle: $(OWN)/hiz_top.spef
+	@mkdir -p $(OWN)
+	@$(call scan_en_settle,$(SCAN_EN_SETTLE_PS)) > $(OWN)/scan_en_settle.log 2>&1; status=$$?; \
+	grep '^scan-en' $(OWN)/scan_en_settle.log; echo "own checks: scan_en_settle exit $$status"; exit $$status
+
+# The check must fail when the settling time is shorter than the tree's latest arrival
+test-scan-en-settle: $(OWN)/hiz_top.spef
+	@mkdir -p $(OWN)
+	@$(call scan_en_settle,100) > $(OWN)/test_scan_en_settle.log 2>&1; status=$$?; \
+	grep '^scan-en' $(OWN)/test_scan_en_settle.log; \
+	if [ $$status -ne 0 ] && grep -q '^scan-en: FAIL, .* is over the settling time of 100.0 ps' $(OWN)/test_scan_en_settle.log; then \
+	  echo "test: PASS, the check failed on a settling time of 100 ps"; else echo "test: FAIL"; exit 1; fi
