@@ -7,17 +7,20 @@ partitions already placed inside it. The top stays on VDD and keeps
 answering queries, and the slices sit on the switched supply VDD_SW, which
 your power manager may remove after a handshake.
 
-The notes describe release 1.3, which comes in two speed grades from one
+The notes describe release 1.4, which comes in two speed grades from one
 source tree: the 1.06 GHz part (period 943.3 ps) and the 1.15 GHz grade
-(869.6 ps). Both have the same RTL, ports, budgets in ps, modes and power
-sequence, and the same cycle behaviour at every port. Each grade has its
-own layouts, because synthesis and every repair step read the period. The
-layouts of the 1.06 GHz part are those of release 1.2 (commit a4d871a), byte
-for byte, so the figures below, which come from its release run
-signoff_release_9 unless another run is named, hold for it unchanged. The
-section Speed grades gives the figures of the 1.15 GHz grade. Earlier
-releases are rebuilt from their release commits with ``make
-release-rebuild RELEASE=1.0``, ``1.1`` or ``1.2``.
+(period 869.6 ps). Both have the same RTL, ports, budgets in ps, modes and
+power sequence, and the same cycle behaviour at every port. Each grade has
+its own layouts, because synthesis and every repair step read the period.
+Release 1.4 changes the power control at the end of reset, which lies in
+the top, so the slices keep their layouts and the tops were laid out again.
+The top's pins keep their edges, layers and groups, but 788 of the 1.06 GHz
+part's 1,218 pins moved along their edge since release 1.3, so read the
+LEF of the release that you place. The figures below are those of the
+1.06 GHz part from its release run signoff_release_16 unless another run is
+named. The section Speed grades gives the figures of the 1.15 GHz grade.
+Earlier releases are rebuilt from their release commits with ``make
+release-rebuild RELEASE=1.0``, ``1.1``, ``1.2`` or ``1.3``.
 
 Hand-off views
 --------------
@@ -104,7 +107,7 @@ judges macro overlap by the size alone still sees the notch as taken.
 The GDS draws the L as its boundary shape, on layer 235/0, and ``make
 check-outline`` fails an obstruction that reaches outside it.
 
-The final layout of run signoff_release_9 has 1,215 signal pins (the LEF of
+The final layout of run signoff_release_16 has 1,215 signal pins (the LEF of
 its hand-off, read back):
 
 .. list-table::
@@ -121,7 +124,7 @@ its hand-off, read back):
    * - west, M4
      - ``fp0_valid``, ``fp0_ready``
      - 2
-     - y 51.804, 51.516
+     - y 62.076, 62.172
    * - west, M4
      - ``fp1_data[543:0]``
      - 544
@@ -137,7 +140,7 @@ its hand-off, read back):
    * - south, M5
      - ``scan_out[33:0]``
      - 34
-     - x 30.204 to 297.468
+     - x 30.108 to 297.468
    * - south, M5
      - ``scan_en``, ``scan_clk``, ``rst_n``, ``clk``
      - 4
@@ -145,15 +148,15 @@ its hand-off, read back):
    * - south, M5
      - ``qry_ready``
      - 1
-     - x 105.564
+     - x 82.044
    * - south, M5
      - ``res_bound[31:0]``, ``res_valid``, ``res_level[1:0]``
      - 35
-     - x 116.124 to 123.708, with ``res_valid`` apart at x 78.588
+     - x 115.740 to 121.596
    * - south, M5
      - ``qry_valid``, ``qry_level[1:0]``, ``qry_index[9:0]``
      - 13
-     - x 123.132 to 143.292
+     - x 121.116 to 133.788
    * - south, M5
      - ``pwr_ack``, ``pwr_req``
      - 2
@@ -242,16 +245,23 @@ the clamps and the slice reset are also held at their off values.
 Clocks and reset
 ----------------
 
-Drive ``clk`` at 1.06 GHz (943.3 ps), or at up to 1.15 GHz (869.6 ps) for
-the faster grade, and ``scan_clk`` at up to 100 MHz for shift. The clocks are asynchronous to each other and must never run
-together while ``scan_en`` changes. Hold ``rst_n`` low for at least 8
+Drive ``clk`` with a period of 943.3 ps or more (1.06 GHz), or of 869.6 ps
+or more for the faster grade, and ``scan_clk`` with a period of 10 ns or
+more for shift. The clocks are asynchronous to each other. Stop both clocks
+low while ``scan_en`` changes, and wait at least one ``scan_clk`` period
+(10 ns) before the next edge of either clock. The clock mux is a plain
+AND-OR gate whose select must not change under a running clock, and every
+mode holds ``scan_en`` constant, so no mode times its tree. ``make
+scan-en-settle`` times it alone on the final layouts at the slow corner:
+the latest arrival at any of its 16,686 loads is 2.41 ns in the 1.06 GHz
+part and 1.98 ns in the 1.15 GHz grade (run scan_en_settle_1). Hold ``rst_n`` low for at least 8
 cycles of a running ``clk``. It may be asserted at any time and is released
 inside the block through a two-stage synchronizer.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make clock-report`` measured these in run signoff_release_9. Figures are
+``make clock-report`` measured these in run signoff_release_16. Figures are
 late rising-edge arrivals at register and memory clock pins, with extracted
 parasitics of the final layouts and the 5% derate, from the clock port of
 the level named. A slice alone is timed from its own ``clk`` pin, and the
@@ -296,62 +306,62 @@ estimate.
    * - ``hiz_top``, own registers
      - ``core_clk`` (``func_on``)
      - slow
-     - 406.1 to 479.4
-     - 73.3
-     - 488.8 to 491.0
+     - 417.4 to 462.7
+     - 45.3
+     - 479.9 to 482.9
    * - ``hiz_top``, own registers
      - ``core_clk`` (``func_on``)
      - fast
-     - 242.2 to 299.3
-     - 57.2
-     - 291.0 to 295.6
+     - 258.7 to 288.6
+     - 29.9
+     - 289.7 to 293.7
    * - ``hiz_top``, own registers
      - ``scan_clk`` (``scan_shift``)
      - slow
-     - 447.4 to 520.7
-     - 73.3
-     - 530.2 to 532.4
+     - 460.8 to 506.1
+     - 45.3
+     - 523.3 to 526.3
    * - ``hiz_top``, own registers
      - ``scan_clk`` (``scan_shift``)
      - fast
-     - 254.6 to 311.8
-     - 57.2
-     - 303.4 to 308.0
+     - 270.5 to 300.5
+     - 29.9
+     - 301.5 to 305.5
    * - flat, 16,504 registers
      - ``core_clk`` (``func_on``)
      - slow
-     - 406.1 to 479.4
-     - 73.3
-     - 427.1 to 491.0
+     - 417.4 to 469.8
+     - 52.4
+     - 428.6 to 482.9
    * - flat, 16,504 registers
      - ``core_clk`` (``func_on``)
      - fast
-     - 242.2 to 299.3
-     - 57.2
-     - 257.8 to 295.6
+     - 258.7 to 288.6
+     - 29.9
+     - 260.7 to 293.7
    * - flat, 16,504 registers
      - ``scan_clk`` (``scan_shift``)
      - slow
-     - 447.4 to 520.7
-     - 73.3
-     - 468.4 to 532.4
+     - 460.8 to 513.2
+     - 52.4
+     - 472.0 to 526.3
    * - flat, 16,504 registers
      - ``scan_clk`` (``scan_shift``)
      - fast
-     - 254.6 to 311.8
-     - 57.2
-     - 270.2 to 308.0
+     - 270.5 to 300.5
+     - 29.9
+     - 272.6 to 305.5
 
 A slice's own tree adds 203 to 222 ps (slow) ahead of its registers. At the
-top, each slice's ``clk`` pin is reached 244 to 257 ps (slow, ``func_on``)
-and 149 to 157 ps (fast) after the top's ``clk`` port, so the slice
-registers (438 to 470 ps, slow) fall inside the span of the top's own, and
-the flat skew is that of the top. Its early end is the footprint port
-registers, which the top's clock tree drives about 35 ps ahead of the mean
-register arrival, so that the footprint inputs need fewer hold buffers. Its
-late end is the links' tile buffers. In ``scan_shift`` the path through the
-clock mux's scan leg adds about 41 ps (slow) and 12 ps (fast) at every
-register alike, and skew is unchanged.
+top, each slice's ``clk`` pin is reached 245 to 256 ps (slow, ``func_on``)
+and 152 to 157 ps (fast) after the top's ``clk`` port, so the slice
+registers (439 to 470 ps, slow) end 7 ps after the top's own, and the flat
+skew (52.4 ps) is a little wider than the top's (45.3 ps). The early end is
+the footprint port registers, which the top's clock tree drives 20 to 35 ps
+ahead of the mean register arrival, so that the footprint inputs need fewer
+hold buffers. In ``scan_shift`` the path through the clock mux's scan leg
+adds about 43 ps (slow) and 12 ps (fast) at every register alike, and skew
+is unchanged.
 
 Test
 ----
@@ -359,7 +369,7 @@ Test
 The block has 34 scan chains. Chains 0 to 9 run through the top and chains
 10+6s to 15+6s through slice s. Hold ``scan_en`` high for shift and low for
 capture and for function. ``scan_out`` is low whenever ``scan_en`` is low.
-The scan shift simulation of run signoff_release_9 (``make netlist-sims``)
+The scan shift simulation of run signoff_release_16 (``make netlist-sims``)
 shifted a pattern through every chain of the final netlists and found these
 lengths:
 
@@ -429,10 +439,10 @@ points on VDD, 84 on VDD_SW and 162 on VSS
 (``signoff/hiz_top.power.toml``, a copy of the flow's
 ``power_sources.toml``).
 
-Run signoff_release_9 gives 40.04 mW for each slice and 205.80 mW for the
+Run signoff_release_16 gives 40.04 mW for each slice and 205.83 mW for the
 block with its four slices at the sustained full-rate workload. The
 currents above are these powers at 0.63 V, with the slices' 160.15 mW on
-VDD_SW and the remaining 45.65 mW on VDD (``make power-breakdown``).
+VDD_SW and the remaining 45.69 mW on VDD (``make power-breakdown``).
 These figures rest on the typical-only models of the two memory macros and
 on the specification's estimates of their power (1.8 mW a leaf bank,
 1.2 mW a level-1 macro), so they are estimates.
@@ -443,10 +453,10 @@ top and 0.8% (5.0 mV) in the slices, because on VDD_SW the slice's drop
 adds to the top's. Both are measured from the bumps, each taken as an ideal
 source at its nominal voltage. Your package, bumps and chip grid drop is
 therefore added on top of the block's drop, and your own budget must leave
-room for it. Run signoff_release_9, on the bump map above, read 0.92% on
-VDD, 1.31% on VDD_SW and 0.88% on VSS at the top, and 0.26% on VDD_SW and
+room for it. Run signoff_release_16, on the bump map above, read 0.85% on
+VDD, 1.31% on VDD_SW and 0.85% on VSS at the top, and 0.26% on VDD_SW and
 0.23% on VSS in the slice. On VDD_SW the two add to 1.57%, within the 2.4%
-of the whole block, and on VSS they add to 1.12%. These drops are estimates
+of the whole block, and on VSS they add to 1.08%. These drops are estimates
 for the same reason as the power.
 
 Power sequence
@@ -461,7 +471,7 @@ mid-sequence is served when the sequence ends. The domains, the supply
 states and the clamps are described in the document "Power intent".
 
 The cycle counts below were measured at the ports and inside on the final
-netlists of release 1.2 in run signoff_release_9 (``make power-down-top``,
+netlists of release 1.4 in run signoff_release_16 (``make power-down-top``,
 part of ``make netlist-sims``). Cycle r is the cycle in which ``pwr_req`` is
 first high and u the cycle in which it is first low. The normal case has
 random traffic ahead of the request. The worst case has both ports offering
@@ -600,7 +610,7 @@ slice. A power-up always takes 267 cycles from ``pwr_req`` low to
 Queries are answered in every phase, and ``qry_ready`` stayed high
 throughout. The footprint ports are not ready from r+1 until u+268, and a
 footprint that you present in that time waits at the port. Run
-signoff_release_9 counted the answers of each phase over the 14 power-down
+signoff_release_16 counted the answers of each phase over the 14 power-down
 cases, by the cycle in which the query read the levels:
 
 .. list-table::
@@ -653,9 +663,9 @@ Speed grades
 The 1.15 GHz grade is a hard macro of its own, with its own GDS, LEF,
 netlists and views in ``build/handoff/1150/``. Its slices are synthesized
 at the shorter period and come out two sites wider, so the top's L is
-0.432 um wider and 819 of its 1,218 pins sit elsewhere (review row R13-7). Place the
+0.432 um wider and 833 of its 1,218 pins sit elsewhere (review row R13-7). Place the
 grade that you order, and read its own LEF. Its figures come from run
-signoff_release_15, and each rests on the typical-only memory models, so it
+signoff_release_16, and each rests on the typical-only memory models, so it
 is an estimate.
 
 .. list-table::
@@ -664,7 +674,7 @@ is an estimate.
    * - Figure
      - 1.06 GHz part
      - 1.15 GHz grade
-   * - period of ``clk``
+   * - period of ``clk``, at least
      - 943.3 ps
      - 869.6 ps
    * - top bounding box
@@ -677,17 +687,20 @@ is an estimate.
      - +55.9 / +12.5 ps
      - +24.1 / +13.2 ps
    * - setup / hold slack, top
-     - +29.8 / +12.8 ps
-     - +26.3 / +11.7 ps
+     - +77.6 / +11.3 ps
+     - +28.0 / +12.4 ps
    * - setup / hold slack, flat
-     - +21.4 / +13.1 ps
-     - +22.5 / +7.6 ps
+     - +49.0 / +9.6 ps
+     - +22.5 / +5.7 ps
    * - power at the workload, VDD / VDD_SW
-     - 45.65 / 160.15 mW
-     - 50.56 / 167.90 mW
+     - 45.69 / 160.15 mW
+     - 48.93 / 167.90 mW
    * - static drop, top VDD / VDD_SW / VSS
-     - 0.92 / 1.31 / 0.88%
-     - 1.00 / 1.37 / 0.95%
+     - 0.85 / 1.31 / 0.85%
+     - 0.96 / 1.38 / 0.92%
+   * - latest arrival of ``scan_en`` at its loads, slow
+     - 2.41 ns
+     - 1.98 ns
    * - scan budget at the top's scan pins in the functional modes
      - 377.3 ps (40%)
      - 347.8 ps (40%)
@@ -703,14 +716,14 @@ The top is not signed off. Its DRC stands open on a ``tool:`` row for rule
 M4.S.2 in ``tb/pending``, and the slice has the same row. The sign-off
 draws each kit macro's abstract into the layout and marks the 24 nm gap
 between a macro's signal pin and its own M4 supply rail, where no shape of
-the design takes part (668 markers in the sampled windows of the top and
-14 in those of the slice in run signoff_release_9). The project's own check
+the design takes part (658 markers in the sampled windows of the top and
+14 in those of the slice in run signoff_release_16). The project's own check
 ``make check-macro-spacing`` stands in. It runs the kit's deck around every
 macro with and without the design's shapes, and it finds no marker that
 the design adds at either level.
 
 The top's sign-off is also open on its levels, because the slice's verdict
-is open. Its mutant score passes in run signoff_release_13 (26 of 30
+is open. Its mutant score passes in run signoff_release_16 (26 of 30
 caught) with an extra bench that watches the memory macros for activity
 while the block is idle. The locked testbench alone catches 25, which is
 what the sign-off's release bars count.

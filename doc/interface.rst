@@ -36,8 +36,8 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - core clock, 943.3 ps (1.06 GHz), or 869.6 ps (1.15 GHz) for the
-       faster speed grade
+     - core clock, with a period of 943.3 ps or more (1.06 GHz), or of
+       869.6 ps or more for the faster speed grade (1.15 GHz)
    * - ``scan_clk``
      - in
      - 1
@@ -172,6 +172,10 @@ tile that waited in the buffer lets the next one in from the cycle after it
 starts, when its second beat is sent. A
 stream that feeds only two slices is limited to one tile a cycle.
 
+In the on state with no CLEAR waiting, a port is ready exactly when its
+register is empty or moves on in the next cycle. When both port registers
+hold tiles for one slice, the ports take turns.
+
 Ordering
 --------
 
@@ -194,7 +198,7 @@ order packets as follows:
        it at the port, so it never reaches its slice
    * - tile in the cycle after a CLEAR
      - not possible: both ports are not ready from the cycle after a
-       CLEAR is accepted until the CLEAR has taken effect
+       CLEAR is accepted until the CLEAR has taken effect (see Visibility)
    * - CLEAR on both ports in one cycle
      - ``fp0`` first and ``fp1`` second; both take effect in one step, so
        only the pair of ``fp1`` is ever seen
@@ -239,7 +243,10 @@ order of the queries.
 A block answer stands in for a tile answer in two cases: while the refill
 uses the tile's level-1 read port, and when the tile's level-1 word is
 written in the cycle of the query's read by an update of the other tile
-of that word. Such an answer is looser but still conservative.
+of that word. Such an answer is the block's bound under the Visibility
+rule. Level 2 and the bin can trail level 1 by up to two cycles, so a block
+or bin answer, also one that stands in for a tile, can lack an update that
+a tile answer up to two cycles earlier showed.
 
 Visibility
 ----------
@@ -248,7 +255,9 @@ Let ``state(t)`` be the contents of every level after all packets accepted
 in cycles up to *t*, by the rules above, and let W be the visibility window:
 12 cycles for the two orders of "Interleave and throughput" and for tiles
 into idle slices (no contention), and 24 cycles under any other traffic,
-where tiles wait behind earlier tiles of the same slice. A query accepted in
+where tiles wait behind earlier tiles of the same slice. A slice is idle
+for a tile when no other tile of that slice was accepted in the 12 cycles
+before it. A query accepted in
 cycle *n* returns a bound B for the level and index that ``res_level``
 names, and:
 
@@ -260,19 +269,22 @@ names, and:
   value that no state in that window had).
 
 Under contention a tile waits behind the earlier tiles of its slice, two
-cycles for each, and an update port adds at most two more. A port is ready
-only when its register can move on in the next cycle, so few tiles wait
-ahead of any tile, and the window of 24 cycles leaves a wide margin. The
+cycles for each, and an update port adds at most two more. A port holds a
+tile only until its register can move on, so few tiles wait ahead of any
+tile, and the window of 24 cycles leaves a wide margin. The
 testbench's runs under contention print their worst latency as
 ``visible_cycles_contended``.
 
 Without contention (a single tile into an idle block), a tile accepted in
 cycle 0 is visible in level 1 to a tile query accepted in cycle 8, and in
 level 2 and the bin to a query accepted in cycle 9. Contention on an update
-port can delay level 2 and the bin by up to two more cycles. A CLEAR that
-is accepted in cycle 0 behind in-flight tiles takes effect in level 1,
-level 2 and the bin together by cycle 12, and a tile accepted right after
-the ports reopen is again visible within 12 cycles.
+port can delay level 2 and the bin by up to two more cycles.
+
+A CLEAR accepted in cycle 0 takes effect in level 1, level 2 and the bin
+together by cycle 12 under any traffic, and both footprint ports are ready
+again from the next cycle, by cycle 13, unless a power-down request closes
+them. A tile accepted right after the ports reopen is again visible within
+12 cycles.
 
 Reset
 -----
@@ -297,8 +309,9 @@ slice reset asserted. While reset is asserted, ``pwr_ack`` follows
 
 - with ``pwr_req`` low, the block powers the slices up without a refill
   (their reset already leaves every tile cleared to the full range) and
-  then accepts footprints, from the tenth cycle after the first cycle out
-  of reset. ``pwr_ack`` keeps the value of ``pwr_req`` sampled at the last
+  then accepts footprints. It takes the wake and open steps of Power
+  handshake with u the first cycle out of reset, so ``fp*_ready`` is high
+  from u+10. ``pwr_ack`` keeps the value of ``pwr_req`` sampled at the last
   clock edge of reset, so it is low and stays low through this power-up;
 - with ``pwr_req`` high, the slices stay off and ``pwr_ack`` stays high.
 

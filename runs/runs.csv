@@ -88,3 +88,4 @@ signoff_release_15,337a5fa,make signoff of both grades from a clean checkout und
 power_reset_layout_1,f7725f6,top to the final database with the mended power control (flow's own report; 1060 hold -8.2 ps fast on port 0 registers behind a port gate with 101.7 ps clock slew; 1150 setup -7.1 ps and both port gates over the slew limit; 1060 figures in this row),46.9,0.0,-8.2,,,,
 power_reset_layout_2,00f9b5d,top to the final database with each port gate chain spread towards its gate (flow's own report; no slew miss; 1060 +65.2/+14.5 ps and 1150 +8.6/+14.1 ps; 1060 figures in this row),65.2,0.0,14.5,,,,37308
 signoff_release_16,610f243,make signoff of both grades from a clean checkout under an empty environment (release 1.4; every step of both grades and the hand-off passed; every level OPEN only on DRC tool rows and the top's levels; lock run on its own and passed; 1060 figures in this row),77.6,0.0,11.3,0,658,155689,37308
+scan_en_settle_1,610f243,latest arrival of scan_en at its 16686 loads on the final layouts at the slow corner against the 10 ns settling time of the integration notes (1060 2411.8 ps; 1150 1982.1 ps; fault case at 100 ps failed),,,,,,,

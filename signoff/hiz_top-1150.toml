@@ -94,7 +94,8 @@ modes = ["func_on", "func_off"]
 stages = 2
 reason = "asserted asynchronously at the pin and released through the two-stage reset synchronizer"
 
-# In shift the tester holds rst_n high, and the synchronizer's stages are ordinary chain flops.
+# In shift the tester holds rst_n high. The synchronizer's two flops are not scan flops, since the floorplan keeps them
+# out of the chains.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
