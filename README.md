@@ -78,7 +78,15 @@ Closed:
   clock edge (run `power_reset_layout_1`). Each port gate's buffer chain
   is now spread towards the gate, and both grades met timing (run
   `power_reset_layout_2`). This was a new run of the layout flow, not an
-  ECO, so no ECO script or patch was retired.
+  ECO, so no ECO script or patch was retired. The top's pins keep their
+  edges, layers and groups, but 788 of the 1.06 GHz part's 1,218 pins
+  moved along their edge, so integrate the LEF of release 1.4.
+- The documents state the rules that were missing or loose: stand-in
+  answers, the ports after reset, a CLEAR under traffic, idle slices, when
+  a port is ready, and both clocks stopped low for one `scan_clk` period
+  while `scan_en` changes. `make scan-en-settle` checks that period
+  against the scan-enable tree of the final layouts (2.41 ns at most, run
+  `scan_en_settle_1`).
 - Both grades to GDS with the same sign-off as release 1.3: every own
   check with its fault case, the netlist simulations (scan shift, the
   four-state power-down and the power-reset bench), the four-state reset
